@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second review of the plan and
+requirements added cases S1 to S5. Each row gives the failing case found in
+the plan, its severity, the fix now in the specification, and the test or run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case in the plan
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two beats shared one FIFO word, so the first waited for the second and
+       reached the FIFO at edge 12 with eight lanes and at edge 13 or 14 with
+       four, over the 12 cycles allowed.
+     - serious
+     - One beat per FIFO entry, two entries per head word. The window waits
+       only for the next beat's first two columns. Edge 11 with eight lanes,
+       12 with four.
+     - Latency check at LANES = 8 and LANES = 4, failing above 12
+   * - R2
+     - A misplaced ``px_last`` left a beat waiting forever and hung the
+       stream. Skipping to ``px_last`` decoded pixel beats as headers and
+       wrote pixel data into memories. A memory write past the end wrapped.
+     - serious
+     - ``px_last`` ends packets only and line ends come from the beat counter.
+       An early end is completed with blank beats, extra beats and unknown
+       types are dropped to ``px_last``, and writes past the end stop and are
+       flagged.
+     - ``framing`` run, each error followed by traffic checked against the
+       model
+   * - R3
+     - Two status updates to one word overlapped their read-modify-writes and
+       the second restored the first nozzle's old status. A band right after
+       an update read the status memory in the cycle of the update's write.
+     - serious
+     - A header or pixel beat waits until every memory operation of earlier
+       packets is complete.
+     - ``status`` run, with back-to-back updates to one word and an update
+       followed at once by a band
+   * - R4
+     - With the identity curve x = 255 gave v = 1,016, which is level 2 for
+       thresholds up to 5.
+     - serious
+     - t = (771x + 128) >> 8 and v = u + (u >> 8), which reaches 1,023.
+     - ``levels`` run, solid fill and blank at all 256 thresholds
+   * - R5
+     - A reset of one side cleared the other side of the FIFO
+       asynchronously, left the head a fragment of a line, and let
+       ``px_ready`` accept a beat while the ingress was in reset.
+     - serious
+     - Clear handshake between the two sides, ``px_ready`` and ``hd_valid``
+       from registers cleared by the synchronized resets, head reset discards
+       the rest of the line, minimum reset lengths in both clocks.
+     - ``core_reset``, ``head_reset`` and ``reset_sweep`` runs; random start
+       state runs
+   * - R6
+     - Only the 0.6 ns clock transition limit was planned, while sign-off
+       holds every clock pin to 150 ps at the typical corner.
+     - serious
+     - The tree is built to 150 ps at typical, with limited fanout behind
+       each gate. The project's clock slew script checks 0.6 ns at every
+       corner.
+     - Sign-off clocks check and the clock slew script on the routed block
+       (first full pass)
+   * - R7
+     - With split and gain registers in the west and the window in the east,
+       stage 8 needed 11.2 to 13.3 ns at ss against about 11.0.
+     - serious
+     - Split and gain registers sit in the window, weights are looked up
+       before the values arrive, and the own-value add and clamp move to the
+       levels stage.
+     - Placed timing at ss, then sign-off setup
+   * - R8
+     - Port-1 inputs on the top face of each 512x32 macro could not be tied
+       off with the rows flush against the core edge.
+     - minor
+     - The die extends at least 15 um beyond each macro's outer face, free of
+       rings.
+     - Floorplan check; sign-off routing and structure checks (first full
+       pass)
+   * - R9
+     - ``px_ready`` had no output budget and the scan ports had none in
+       ``shift``.
+     - minor
+     - ``px_ready`` comes from a register with 4.8 ns; scan ports have 10 ns
+       of 50 in ``shift``.
+     - Sign-off sdc and constrained checks in both modes
+   * - R10
+     - Releasing a line's last beat at once put it in the same window stage
+       as the beat before it.
+     - minor
+     - The last beat keeps its slot and skips only the wait, with the next
+       beat's columns masked.
+     - ``edges`` run, lines ending with failed nozzles, back-to-back lines
+   * - R11
+     - The macros have typical views only, and the sign-off derate of 10% may
+       understate their access at ss.
+     - minor
+     - The read path budget takes the access at 2.2 times typical, and the
+       constraints apply that factor at the slow corner (see S5).
+     - Sign-off setup on the capture registers
+   * - S1
+     - After a core reset alone in mid-packet, a source that was not reset
+       continues with pixel beats, which were decoded as a header and could
+       write memories.
+     - serious
+     - After a core reset the ingress drops every beat up to and including
+       the first ``px_last``. A source that restarts with the block sends a
+       one-beat Null packet first.
+     - ``core_reset`` run
+   * - S2
+     - A core reset alone cleared the head side of the FIFO, so the head drive
+       got part of a line followed by the next line.
+     - serious
+     - Each FIFO entry carries the number of head words left in its line. On
+       a core reset the head side completes the open line with level-0 words
+       and ``hd_last``.
+     - ``core_reset`` run, checking whole lines at the head drive
+   * - S3
+     - The write pointer cleared asynchronously could reach the head side
+       before its clear did, so a stale word was sent.
+     - serious
+     - Pointers are never cleared by an asynchronous reset. A request and
+       acknowledge handshake clears the head side first, then the write
+       pointer, and both sides wait for its end.
+     - ``reset_sweep`` run, reset asserted at every offset of a transfer
+   * - S4
+     - An asynchronous reset could change a memory's address during a write
+       and overwrite another word.
+     - serious
+     - Registers that drive a macro's write request, address and data have no
+       asynchronous reset. Write requests clear on a synchronous copy of the
+       core reset, so a registered write completes. Memory contents are kept
+       over a reset.
+     - ``core_reset`` run, reset between edges during a status write
+   * - S5
+     - Sign-off derates the macros by 10% at every corner, while the read
+       budget assumes 2.2 times the typical access at ss.
+     - serious
+     - The constraints derate the macros' cell delays by 2.2 late at the slow
+       corner in the flow and in sign-off.
+     - Sign-off setup at ss on the capture registers

@@ -1,0 +1,466 @@
+Eolienne-NDC interface
+======================
+
+Eolienne-NDC takes a stream of contone columns for two 2,048-nozzle heads,
+corrects each nozzle's density with its own tone curve, blanks failed nozzles
+and moves their ink onto live neighbours, quantizes to four drop levels and
+hands the levels to the head drive. The same stream carries the configuration.
+This document gives what is seen at the ports and in the registers, and is the
+reference for the testbench and the reference model.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 82.5 MHz (12.121 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low, asynchronous assertion
+   * - ``px_valid``
+     - in
+     - 1
+     - ``clk``
+     - Pixel stream beat valid
+   * - ``px_last``
+     - in
+     - 1
+     - ``clk``
+     - Last beat of a packet
+   * - ``px_data``
+     - in
+     - 64
+     - ``clk``
+     - Beat data
+   * - ``px_ready``
+     - out
+     - 1
+     - ``clk``
+     - The block takes the beat
+   * - ``wf_in``
+     - in
+     - 129
+     - ``clk``
+     - Drive-waveform bus from the north
+   * - ``wf_out``
+     - out
+     - 129
+     - ``clk``
+     - Drive-waveform bus to the south, ``wf_in`` two cycles later
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - Head drive clock, 50 MHz, asynchronous to ``clk``
+   * - ``hrst_n``
+     - in
+     - 1
+     -
+     - Head drive reset, active low, asynchronous assertion
+   * - ``hd_valid``
+     - out
+     - 1
+     - ``hclk``
+     - Head word valid
+   * - ``hd_last``
+     - out
+     - 1
+     - ``hclk``
+     - Last word of a line
+   * - ``hd_data``
+     - out
+     - 32
+     - ``hclk``
+     - Sixteen 2-bit drop levels
+   * - ``hd_ready``
+     - in
+     - 1
+     - ``hclk``
+     - The head drive takes the word
+   * - ``st_idle``
+     - out
+     - 1
+     - ``clk``
+     - No packet open, no pixel beat or memory operation in flight
+   * - ``st_band``
+     - out
+     - 1
+     - ``clk``
+     - A Lines packet is open
+   * - ``st_err_frame``
+     - out
+     - 1
+     - ``clk``
+     - Sticky: a packet ended early or late
+   * - ``st_err_type``
+     - out
+     - 1
+     - ``clk``
+     - Sticky: a packet of unknown type was skipped
+   * - ``st_err_range``
+     - out
+     - 1
+     - ``clk``
+     - Sticky: a write was out of range and not done, in part or whole
+   * - ``st_err_head``
+     - out
+     - 1
+     - ``clk``
+     - Sticky: a head drive reset discarded pixel data
+   * - ``st_head_line``
+     - out
+     - 1
+     - ``clk``
+     - The head drive is inside a line (from ``hclk``, two to three cycles late)
+   * - ``st_fifo_empty``
+     - out
+     - 1
+     - ``clk``
+     - The head FIFO is empty as seen from the core side
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - Test mode: reset synchronizers are bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable; every clock gate is open
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs
+
+Both streams use the valid/ready rule. A beat or word moves on a rising edge
+of its clock where valid and ready are both high. Once ``hd_valid`` is high,
+``hd_data`` and ``hd_last`` hold until the word is taken. ``px_ready`` may
+rise and fall whatever ``px_valid`` does, and a source may drop ``px_valid``
+between beats. Every ``st_*`` output and ``px_ready`` comes straight from a
+register on ``clk``, and ``hd_valid``, ``hd_last`` and ``hd_data`` come from
+registers on ``hclk``.
+
+In functional use ``scan_mode`` and ``scan_en`` are held low and ``scan_in``
+is free. ``scan_out`` is low in the RTL and carries the chains only in the
+netlist.
+
+Pixel stream
+------------
+
+Every packet starts with a header beat and ends with ``px_last`` on its last
+beat. The packet type is ``px_data[63:60]``. Fields not listed are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Packet
+     - Header fields
+     - Beats
+   * - 0
+     - Null
+     - none
+     - any, normally 1
+   * - 1
+     - Lines
+     - ``[15:0]`` line count K minus 1, ``[20:16]`` tile row of the first line
+     - 1 + K x ``LINE_BEATS``
+   * - 2
+     - Register write
+     - ``[31:0]`` value, ``[39:32]`` register address
+     - 1
+   * - 3
+     - Memory write
+     - ``[8:0]`` start address A, ``[24:16]`` word count N minus 1,
+       ``[35:32]`` memory
+     - 1 + ceil(N/2)
+   * - 4
+     - Status update
+     - ``[11:0]`` nozzle, ``[19:16]`` new status
+     - 1
+   * - 5 to 15
+     - Unknown
+     -
+     - any
+
+Lines
+~~~~~
+
+A Lines packet carries K lines of ``LINE_BEATS`` pixel beats each. Beat b of a
+line (b from 0) carries columns 8b to 8b+7, column 8b+i in
+``px_data[8i+7:8i]``. Line j of the packet (j from 0) uses tile row
+(r + j) mod 32, where r is the header's tile row.
+
+Memory write
+~~~~~~~~~~~~
+
+Data beat k carries word A+2k in ``px_data[31:0]`` and word A+2k+1 in
+``px_data[63:32]``. With N odd the upper half of the last data beat is
+ignored. Memory codes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Memory
+     - Words
+     - Word a holds
+   * - 0 to 7
+     - Curve of lane i
+     - 512
+     - The tone curve of nozzle 8a + i
+   * - 8
+     - Status
+     - 512
+     - The status of nozzles 8a to 8a+7, nozzle 8a+i in bits ``[4i+3:4i]``
+   * - 9
+     - Threshold tile
+     - 256
+     - Thresholds of tile row a/8, columns 4(a mod 8) to 4(a mod 8)+3, in
+       bytes 0 to 3
+   * - 10 to 15
+     - none
+     -
+     -
+
+A curve word holds the knots K0 to K3 in bytes 0 to 3. Every memory powers up
+with unknown contents, so a curve, status or tile word must be written before
+a pixel beat reads it.
+
+Status update
+~~~~~~~~~~~~~
+
+A status update writes the 4-bit status of one nozzle by a read-modify-write
+of its status word, leaving the other seven nozzles of the word as they are.
+Status bit 0 set marks the nozzle failed, and bits 3 to 1 select the split
+register that moves its ink.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x00
+     - ``LINE_BEATS``
+     - ``[9:0]``
+     - 512
+     - Beats per line, even, 2 to 512
+   * - 0x01
+     - ``GAIN``
+     - ``[7:0]``
+     - 64
+     - Redistribution gain in sixty-fourths
+   * - 0x08 to 0x0F
+     - ``SPLIT0`` to ``SPLIT7``
+     - ``[15:0]``
+     - 0
+     - Weights in sixteenths toward the neighbours at -2 ``[3:0]``,
+       -1 ``[7:4]``, +1 ``[11:8]`` and +2 ``[15:12]``
+   * - 0x10
+     - ``ERR_CLEAR``
+     - ``[3:0]``
+     - 0
+     - Write 1 to clear ``st_err_frame`` ``[0]``, ``st_err_type`` ``[1]``,
+       ``st_err_range`` ``[2]`` and ``st_err_head`` ``[3]``
+
+A write of ``LINE_BEATS`` with a value that is odd, under 2 or over 512, and a
+write to any other address, changes nothing and sets ``st_err_range``. Bits
+above a register's width are ignored. Registers are not readable.
+
+Processing
+----------
+
+For each column c of a line with contone x, tone curve knots K0 to K3 and
+status word s(c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Knot position
+     - t = (771x + 128) >> 8, segment g = t >> 8, fraction f = t mod 256
+   * - Curve
+     - u = 4K(g) + floor((K(g+1) - K(g)) f / 64), with K(4) = K(3)
+   * - Lane output
+     - v = u + (u >> 8), from 0 to 1,023
+   * - Neighbour sum
+     - S = sum over d in {-2, -1, +1, +2} of v(c+d) w(c+d, -d), taken only
+       where column c+d lies in the line and is failed
+   * - Window output
+     - y = 0 if c is failed, else min(1023, v(c) + ((GAIN x S) >> 10))
+   * - Level
+     - L = (3y + 4T + 3) >> 10
+
+Here w(n, e) is the weight of failed column n toward its neighbour at offset e,
+taken from ``SPLITk`` with k = status bits 3 to 1 of column n. T is the
+threshold of the column's tile row and of column c mod 32. A column is in the
+line when 0 <= c < 8 x ``LINE_BEATS``.
+
+A blank beat (see Framing) gives v = 0 for its eight columns and level 0 at
+its eight columns, whatever the memories hold.
+
+Head drive
+----------
+
+Word w of a line carries the levels of columns 16w to 16w+15, column 16w+j in
+``hd_data[2j+1:2j]``. A line is ``LINE_BEATS``/2 words, and ``hd_last`` is
+high on its last word. The head drive only ever receives whole lines, in the
+order of the stream.
+
+Latency
+-------
+
+With the stream and the FIFO unstalled, a pixel beat's levels are written to
+the head FIFO at most 12 core cycles after the rising edge that accepts the
+beat. With ``hd_ready`` high the block sustains one beat per core cycle (eight
+lanes) or one per two (four lanes), so a 4,096-column line takes 512 or 1,024
+cycles.
+
+Ordering
+--------
+
+A header is taken only when no pixel beat is in flight and every memory
+operation of earlier packets is complete, including the write of a status
+read-modify-write. A pixel beat is held while such an operation is under way.
+A register or memory write therefore applies to every pixel beat after it on
+the stream and to none before it, and no read and write of one memory meet in
+one cycle. Waiting for this takes at most 12 cycles per packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A register write, memory write or status update after pixel beats
+     - Applies to no earlier beat, since the header waits until they have
+       passed the last stage that reads the memory or register
+   * - Two status updates to nozzles of one word, back to back
+     - Both take effect, in stream order, since the second read waits for the
+       first write
+   * - A status update followed at once by a Lines packet
+     - The first pixel beat sees the new status
+   * - A memory write followed by a Lines packet
+     - Every pixel beat sees every word written
+   * - Two writes to one register or one memory word
+     - The later one in the stream stands
+   * - A write of ``ERR_CLEAR`` in the cycle that an error is raised
+     - The error stays set
+   * - Port 0 and port 1 of the tile memory
+     - Read the two words of one beat in one cycle, never during a write
+
+Framing
+-------
+
+``px_last`` ends a packet wherever it stands. Line ends come from the beat
+counter, never from ``px_last``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``px_last`` on the header of a Lines packet
+     - No line is sent, ``st_err_frame`` is set
+   * - ``px_last`` inside a line
+     - The line is completed with blank beats, further lines are not sent,
+       ``st_err_frame`` is set
+   * - ``px_last`` on the last beat of a line other than the packet's last
+     - The packet ends with that line, ``st_err_frame`` is set
+   * - No ``px_last`` on the last beat of the last line
+     - Further beats are taken and dropped up to and including ``px_last``,
+       ``st_err_frame`` is set
+   * - Register write or status update without ``px_last`` on the header
+     - The write is done, further beats are dropped up to ``px_last``,
+       ``st_err_frame`` is set
+   * - Memory write with ``px_last`` before its last data beat
+     - The words received are written, ``st_err_frame`` is set
+   * - Memory write with beats after its last data beat
+     - They are dropped up to ``px_last``, ``st_err_frame`` is set
+   * - Memory write past the end of the memory, or memory code 10 to 15
+     - Words up to the last address are written, the rest are dropped,
+       ``st_err_range`` is set; the address never wraps
+   * - Unknown type
+     - Beats are dropped up to ``px_last``, ``st_err_type`` is set
+   * - Null packet
+     - Beats are dropped up to ``px_last``, with no error
+
+Blank beats are made inside the block, take FIFO space like any beat, and hold
+``px_ready`` low while they are made.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released inside the block on its
+own clock. Both clocks run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n`` low
+     - 16 cycles of ``clk`` and 8 cycles of ``hclk``
+   * - ``hrst_n`` low
+     - 8 cycles of ``hclk`` and 16 cycles of ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` low
+     - Registers take their reset values, error flags clear and every pixel
+       beat in flight is lost. ``px_ready`` is low from the assertion until
+       the head FIFO has been cleared on both sides, and at least until the
+       second ``clk`` edge after the release. Memory contents are kept; a
+       memory write whose request was registered before the assertion
+       completes.
+   * - ``rst_n`` released
+     - The block drops every beat up to and including the first with
+       ``px_last``, so a source that was not reset may be anywhere in a
+       packet. A source that starts afresh with the block sends a one-beat
+       Null packet first.
+   * - ``rst_n`` low, head side
+     - A word already offered on ``hd_data`` stays offered until taken. If the
+       head drive is inside a line, the block completes that line with words
+       of level 0 and ``hd_last`` on its last word, then sends the lines that
+       follow the reset.
+   * - ``hrst_n`` low
+     - ``hd_valid`` falls, and the head FIFO is cleared on both sides. The
+       core takes no pixel beat while the clear is under way, discards every
+       beat in flight and, once the clear is over, drops the rest of the
+       current line from the stream. ``st_err_head`` is set. The first word
+       after the release is word 0 of a line.
+   * - ``hrst_n`` released
+     - ``hd_valid`` stays low at least until the second ``hclk`` edge after
+       the release.
+   * - Either reset
+     - The two waveform stages have no reset and keep passing ``wf_in`` to
+       ``wf_out``.
+
+With ``scan_mode`` high the reset pins act directly, without synchronizers.

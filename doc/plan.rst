@@ -1,0 +1,259 @@
+Eolienne-NDC plan
+=================
+
+Eolienne-NDC is the density path of a single-pass inkjet head controller. It
+takes contone columns for two 2,048-nozzle heads, corrects each nozzle's
+density with its own four-knot tone curve, blanks failed nozzles and moves
+their ink onto live neighbours up to two columns away, quantizes to four drop
+levels by ordered dither, and hands the levels to the head drive through an
+asynchronous FIFO. The chip's 129-bit drive-waveform bus passes through the
+block with two pipeline stages. The ports, packets, registers and reset rules
+are given in the Eolienne-NDC interface document.
+
+The block is one flat level, ``eolienne_ndc``, on sky130hd. A partition would
+cut through the neighbour window, which joins every lane.
+
+Data flow
+---------
+
+A line of 4,096 columns arrives as 512 beats of eight columns. Each beat
+passes through the ingress, eight lanes (one per column of the beat), the
+neighbour window, the quantizer and the head FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress
+     - ``ndc_ingress``
+     - Packet parsing, beat and line counters, credits, drain, blank
+       completion, head reset discard
+   * - Configuration
+     - ``ndc_config``
+     - Line length register, memory writes, status read-modify-write, status
+       memory
+   * - Lane (LANES copies)
+     - ``ndc_lane``
+     - Curve memory, read register, interpolation to 10 bits
+   * - Neighbour window
+     - ``ndc_window``
+     - Split and gain registers, weight lookup, blanking, redistribution
+   * - Quantizer
+     - ``ndc_dither``
+     - Tile memory read on both ports, clamp and four-level dither
+   * - Head FIFO
+     - ``ndc_fifo``
+     - 32 one-beat entries, Gray pointers, clear handshake, line completion
+   * - Waveform stage
+     - ``ndc_wave_stage``
+     - 129 flip-flops, two instances
+   * - Wrappers
+     - ``ndc_sram_512x32``, ``ndc_sram_256x32``, ``ndc_clock_gate``,
+       ``ndc_sync``, ``ndc_reset_sync``
+     - Macros with their read registers, clock gate cell, synchronizers
+
+Pipeline
+~~~~~~~~
+
+Edges are counted from the edge that accepts a beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - Beat in the ingress register
+   * - 1
+     - Curve and status macros sample the address
+   * - 2
+     - Read words in the registers beside each macro
+   * - 3
+     - Segment, knots and difference
+   * - 4
+     - Product
+   * - 5
+     - v in the lane register, status word at the window
+   * - 6
+     - v at the window input, with each column's outgoing weights looked up
+   * - 7
+     - Beat held until the next beat of its line is at the window input
+   * - 8
+     - Neighbour products and sum, tile macro samples its address
+   * - 9
+     - Gain product, thresholds in the tile read registers
+   * - 10
+     - Own value added, clamp and levels
+   * - 11
+     - Entry written into the FIFO
+
+Requirement 5 allows 12 edges, so one stage is spare with eight lanes. With
+four lanes each lane owns two curve memories and interpolates its two columns
+one cycle apart, so every later stage is one cycle later and the FIFO write
+falls at edge 12.
+
+The beat at edge 7 waits only while the next beat of its line has not yet
+arrived. A line's last beat does not wait, and the next beat's columns are
+masked as outside the line. The pipeline never stalls between the ingress and
+the FIFO. The ingress admits a beat only while the FIFO occupancy seen from
+the write side plus the beats in flight is below 32, so every admitted beat
+finds room.
+
+FIFO depth
+~~~~~~~~~~
+
+The head drive takes one 16-column word per ``hclk`` cycle, which is two
+entries every 20 ns against one entry every 12.121 ns written, so the FIFO
+only fills while ``hd_ready`` is low. The credit loop is the write, the
+synchronization of the write pointer into ``hclk`` (up to three ``hclk``
+cycles), the read, and the synchronization of the read pointer back (up to
+three ``clk`` cycles), about 7 ``clk`` cycles plus 12 beats in flight. 32
+entries cover 19 and leave the line flowing at one beat per cycle while
+``hd_ready`` is high.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Ports
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 8
+     - Curve of lane i, word b for column 8b+i
+     - Port 0 reads and writes, port 1 tied off
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 1
+     - Status, word b for the eight nozzles of beat b
+     - Port 0, port 1 tied off
+   * - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 1
+     - Threshold tile
+     - Port 0 reads and writes, port 1 reads
+
+Read data leaves each macro after the falling edge, so every macro's read data
+is captured by a register inside its wrapper, placed beside the macro. The
+typical access is 0.38 to 0.53 ns after the falling edge. The macros have
+typical timing views only, so their delays are derated by 10% at every
+corner, and their late cell delays by a factor of 2.2 at the slow corner, as
+an estimate of their access at ss. Registers that drive a macro's write
+request, address or data have no asynchronous reset, so that a reset never
+changes a macro's inputs during a write.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup / hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - 12.121 ns
+     - 0.36 / 0.05 ns
+   * - ``hclk``
+     - ``hclk``
+     - 20 ns, asynchronous to ``clk``
+     - 0.6 / 0.05 ns
+   * - Both in ``shift``
+     - ``clk``, ``hclk``
+     - 50 ns
+     - 0.6 / 0.05 ns
+
+Timing is signed off at ss 100 C 1.60 V with maximum RC and at ff with
+minimum RC, with 5% OCV on cells and nets. Data transitions are limited to
+1.2 ns and clock transitions to 0.6 ns at every corner, and the tree is built
+to 150 ps at every clock pin at the typical corner.
+
+The crossings between ``clk`` and ``hclk`` are the FIFO's Gray pointers and
+entries, the clear request and acknowledge, the head reset seen from the core,
+and the head drive's line flag reported on ``st_head_line``. Each reset is
+asserted asynchronously and released by ``ndc_reset_sync`` on its own clock.
+The FIFO pointers have no asynchronous reset. A reset of either side starts
+a request and acknowledge handshake that clears the head side first and the
+write side second, and both sides wait for its end before they move data.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+The functional mode ``func`` holds ``scan_mode`` and ``scan_en`` low. The
+shift mode ``shift`` holds both high and runs both clocks at 50 ns. Scan is
+full, in eight chains of mux-D scan flip-flops, swapped in after the
+floorplan and stitched by location after global placement. No chain joins
+``clk`` and ``hclk`` flip-flops, since the cell list has no lock-up latch.
+``scan_mode`` bypasses the reset synchronizers and ``scan_en`` opens every
+clock gate. Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind
+``ndc_clock_gate``, on the lane and window stages, the configuration registers
+and each FIFO entry.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at ss
+   * - ``px_*`` and ``wf_in`` inputs to the first register
+     - 12.121 - 4.8 (or 6.0) - 0.36 ns, less OCV
+   * - ``px_ready`` from a register
+     - 4.8 ns of 12.121
+   * - Second waveform stage to ``wf_out``
+     - 12.121 - 5.5 - 0.36 ns, less clock-to-output and OCV
+   * - Falling-edge read data to the capture register
+     - 6.06 ns less 2.2 times the typical access and 0.36 ns
+   * - ``st_*`` outputs
+     - 6.0 ns of 12.121
+   * - ``hd_*`` ports
+     - 8.0 ns of 20
+   * - Scan ports in ``shift``
+     - 10 ns of 50
+
+Floorplan
+---------
+
+The outline is twice as wide as it is tall. Its core area is the macros'
+2,751,559 um2 plus the synthesized cell area, divided by the starting
+utilization of 46%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - North row
+     - Curve memories of lanes 0 to 3, R0, flush with the top core edge, port
+       0 facing south
+   * - South row
+     - Curve memories of lanes 4 to 7, MX, flush with the bottom core edge,
+       port 0 facing north
+   * - Spine, west
+     - Ingress, configuration, status memory (R0) centred in the spine
+   * - Spine, middle
+     - Each lane's read register and interpolator against its macro's port 0
+       face
+   * - Spine, east
+     - Window, tile memory with free space on all four sides, quantizer, FIFO
+   * - East edge
+     - Head drive and status pins, ``hclk``
+
+Macros in a row stand at least 60 um apart. The unused port-1 inputs of the
+512x32 macros sit on their outer face, so the die extends at least 15 um
+beyond it, free of supply rings. The waveform bus passes through a 200 um
+channel between lanes 1 and 2 and between lanes 5 and 6, with the first stage
+at the channel's north mouth in the spine and the second at its south mouth.
+Signals route on met1 to met4, and the grid uses met4 and met5, with met5
+straps across the macros joining their met4 supply pins.
+
+Static IR drop
+--------------
+
+The limit is 3% of the supply on each rail, with 10 mW for each macro.
