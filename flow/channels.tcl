@@ -1,0 +1,60 @@
+source [file join [file dirname [info script]] macro_query.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set halo_y [expr {round($halo_y * $dbu)}]
+
+# soft blockages between neighbouring memories of a row
+# The placer otherwise fills these channels with logic, and the routes
+# through them then overflow at their mouths. Buffers may still go there.
+set curves [curve_macros]
+foreach first {0 4} {
+  for {set column $first} {$column < $first + 3} {incr column} {
+    set west [[lindex $curves $column] getBBox]
+    set east [[lindex $curves [expr {$column + 1}]] getBBox]
+    set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+    $blockage setSoft
+  }
+}
+
+# waveform stages at the mouths of the bus channel
+# u_wave_0 sits just south of the north row and u_wave_1 just north of the
+# south row, so the bus crosses the spine once, between the two stages.
+lassign [bus_channel] channel_west channel_east
+set north_face [[[lindex $curves 1] getBBox] yMin]
+set south_face [[[lindex $curves 5] getBBox] yMax]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach stage {u_wave_0 u_wave_1} side {north south} {
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match $stage.* [$inst getName]] && [$master findMTerm CLK] != "NULL"} {
+      lappend members $inst
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  if {[llength $members] != 129} {
+    error "expected 129 flip-flops in $stage, found [llength $members]"
+  }
+
+  # room for the stage at a third density, in whole rows
+  set rows [expr {int(ceil(3.0 * $area / ($channel_east - $channel_west) / $row_height))}]
+  set depth [expr {$rows * $row_height}]
+  if {$side == "north"} {
+    set top [expr {$north_face - $halo_y}]
+    set bottom [expr {$top - $depth}]
+  } else {
+    set bottom [expr {$south_face + $halo_y}]
+    set top [expr {$bottom + $depth}]
+  }
+  set region [odb::dbRegion_create $block ${stage}_region]
+  odb::dbBox_create $region $channel_west $bottom $channel_east $top
+  set group [odb::dbGroup_create $region ${stage}_group]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "channels: $stage in [expr {($channel_east - $channel_west) / $dbu}] x\
+    [expr {$depth / double($dbu)}] um at the $side mouth"
+}

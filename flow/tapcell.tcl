@@ -1,0 +1,5 @@
+# rows are cut around each memory and its halo, which keeps cells off the
+# memory edges and leaves room for the routes into their pins
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $halo_x -halo_width_y $halo_y
