@@ -24,7 +24,7 @@ module ndc_dither_tb;
     wire [15:0]       out_levels;
 
     ndc_dither #(.SIDE_W(SIDE_W)) dut (
-        .clk (clk), .rst_n (rst_n), .mem_rst_n (rst_n), .test_en (1'b0),
+        .clk (clk), .mem_rst_n (rst_n),
         .wr_en (wr_en), .wr_addr (wr_addr), .wr_data (wr_data),
         .tile_rd (tile_rd), .tile_row (tile_row), .tile_bmod (tile_bmod),
         .in_valid (in_valid), .in_last (in_last), .in_blank (in_blank), .in_side (in_side),
@@ -167,8 +167,8 @@ module ndc_dither_tb;
     always @(posedge clk) begin
         #3;
         if (out_valid) begin
-            // output register two edges after the tile address is sampled
-            if (cycle != tile_edge[received] + 2 || out_levels !== beat_levels[received]
+            // levels in the cycle after the thresholds are captured, for the fifo's edge
+            if (cycle != tile_edge[received] + 1 || out_levels !== beat_levels[received]
                 || out_last !== beat_last[received] || out_side !== beat_side[received]) begin
                 $display("beat %0d at edge %0d (tile read at %0d): levels %h expected %h", received, cycle,
                          tile_edge[received], out_levels, beat_levels[received]);
