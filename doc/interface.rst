@@ -93,12 +93,14 @@ Ports
      - out
      - 1
      - ``clk``
-     - No packet open, no pixel beat or memory operation in flight
+     - No packet open, no pixel beat or memory operation in flight (also
+       high while the block waits for the first ``px_last`` after a reset)
    * - ``st_band``
      - out
      - 1
      - ``clk``
-     - A Lines packet is open
+     - A Lines packet is open, from its header until the beat with
+       ``px_last`` is taken
    * - ``st_err_frame``
      - out
      - 1
@@ -123,12 +125,15 @@ Ports
      - out
      - 1
      - ``clk``
-     - The head drive is inside a line (from ``hclk``, two to three cycles late)
+     - The head drive is inside a line, from the ``hclk`` edge that takes a
+       word without ``hd_last`` until the edge that takes a word with it,
+       seen two to three ``clk`` cycles late
    * - ``st_fifo_empty``
      - out
      - 1
      - ``clk``
-     - The head FIFO is empty as seen from the core side
+     - The head FIFO is empty as seen from the core side, and high while the
+       FIFO is being cleared
    * - ``scan_mode``
      - in
      - 1
@@ -159,7 +164,9 @@ register on ``clk``, and ``hd_valid``, ``hd_last`` and ``hd_data`` come from
 registers on ``hclk``.
 
 In functional use ``scan_mode`` and ``scan_en`` are held low and ``scan_in``
-is free. ``scan_out`` is low in the RTL and carries the chains only in the
+is free. With ``scan_mode`` high and ``scan_en`` low the block works as in
+functional use, except that each reset pin acts directly on its domain,
+without its synchronizer. ``scan_out`` is low in the RTL and carries the chains only in the
 netlist.
 
 Pixel stream
@@ -288,7 +295,10 @@ Registers
        ``st_err_range`` ``[2]`` and ``st_err_head`` ``[3]``
 
 A write of ``LINE_BEATS`` with a value that is odd, under 2 or over 512, and a
-write to any other address, changes nothing and sets ``st_err_range``. Bits
+write to any other address, changes nothing and sets ``st_err_range``.
+``st_err_range`` is set by a memory word that is received for an address past
+the end of its memory or for memory code 10 to 15. Words that never arrive
+set nothing. Bits
 above a register's width are ignored. Registers are not readable.
 
 Processing
@@ -331,6 +341,12 @@ Word w of a line carries the levels of columns 16w to 16w+15, column 16w+j in
 ``hd_data[2j+1:2j]``. A line is ``LINE_BEATS``/2 words, and ``hd_last`` is
 high on its last word. The head drive only ever receives whole lines, in the
 order of the stream.
+
+The head FIFO holds 32 beats besides the word on offer. A pixel beat is taken
+only while the beats in the FIFO and in the pipeline number under 32, so
+with ``hd_ready`` held low from an empty block exactly 34 pixel beats are
+taken before ``px_ready`` stays low, and each word that the head drive then
+takes lets two more in.
 
 Latency
 -------
@@ -446,16 +462,22 @@ own clock. Both clocks run while either reset is asserted.
        packet. A source that starts afresh with the block sends a one-beat
        Null packet first.
    * - ``rst_n`` low, head side
-     - A word already offered on ``hd_data`` stays offered until taken. If the
-       head drive is inside a line, the block completes that line with words
-       of level 0 and ``hd_last`` on its last word, then sends the lines that
-       follow the reset.
+     - A word already offered on ``hd_data`` stays offered until taken. Words
+       taken in the first three ``hclk`` cycles after the assertion may still
+       be words written before it. The block then completes the line of the
+       last word offered with words of level 0 and ``hd_last`` on its last
+       word, and sends the lines that follow the reset. Lines that were
+       complete in the FIFO when the reset was asserted may be lost or
+       delivered whole, never in part.
    * - ``hrst_n`` low
      - ``hd_valid`` falls, and the head FIFO is cleared on both sides. The
        core takes no pixel beat while the clear is under way, discards every
        beat in flight and, once the clear is over, drops the rest of the
-       current line from the stream. ``st_err_head`` is set. The first word
-       after the release is word 0 of a line.
+       current line from the stream. ``st_err_head`` is set by every
+       ``hrst_n`` assertion that begins while the core is out of reset; a head
+       reset already under way when ``rst_n`` is released leaves it clear. The
+       first word after the release is word 0 of a line, and no line begun
+       before the assertion is sent.
    * - ``hrst_n`` released
      - ``hd_valid`` stays low at least until the second ``hclk`` edge after
        the release.

@@ -57,7 +57,7 @@ neighbour window, the quantizer and the head FIFO.
 Pipeline
 ~~~~~~~~
 
-Edges are counted from the edge that accepts a beat.
+Edges are counted from the edge that accepts a beat, with eight lanes.
 
 .. list-table::
    :header-rows: 1
@@ -67,39 +67,43 @@ Edges are counted from the edge that accepts a beat.
    * - 0
      - Beat in the ingress register
    * - 1
-     - Curve and status macros sample the address
+     - Curve macros sample the address
    * - 2
      - Read words in the registers beside each macro
    * - 3
      - Segment, knots and difference
    * - 4
-     - Product
+     - Product, status macro samples the beat's address
    * - 5
-     - v in the lane register, status word at the window
+     - v in the lane register, status word in the register beside its macro
    * - 6
-     - v at the window input, with each column's outgoing weights looked up
+     - v at the window input, with each failed column's outgoing weights
+       looked up in the split registers
    * - 7
-     - Beat held until the next beat of its line is at the window input
+     - Weighted values, beat held until the next beat of its line is at the
+       window input
    * - 8
-     - Neighbour products and sum, tile macro samples its address
+     - Neighbour sums, tile macro samples its address
    * - 9
      - Gain product, thresholds in the tile read registers
    * - 10
-     - Own value added, clamp and levels
-   * - 11
-     - Entry written into the FIFO
+     - Own value added, clamp and levels, entry written into the FIFO
 
-Requirement 5 allows 12 edges, so one stage is spare with eight lanes. With
+Requirement 5 allows 12 edges, so two stages are spare with eight lanes. With
 four lanes each lane owns two curve memories and interpolates its two columns
-one cycle apart, so every later stage is one cycle later and the FIFO write
-falls at edge 12.
+one cycle apart, so a beat is complete one cycle later, and the window then
+waits one more cycle for the next beat, which comes two cycles after it. The
+FIFO write then falls at edge 11 or 12. The level stage writes the FIFO entry
+itself, without a register of its own, which is what keeps four lanes within
+12 edges.
 
 The beat at edge 7 waits only while the next beat of its line has not yet
 arrived. A line's last beat does not wait, and the next beat's columns are
 masked as outside the line. The pipeline never stalls between the ingress and
 the FIFO. The ingress admits a beat only while the FIFO occupancy seen from
 the write side plus the beats in flight is below 32, so every admitted beat
-finds room.
+finds room. The status memory is read at edge 4 rather than at edge 1, so
+that its word reaches the window without a delay line of 32 bits per stage.
 
 FIFO depth
 ~~~~~~~~~~
@@ -109,9 +113,40 @@ entries every 20 ns against one entry every 12.121 ns written, so the FIFO
 only fills while ``hd_ready`` is low. The credit loop is the write, the
 synchronization of the write pointer into ``hclk`` (up to three ``hclk``
 cycles), the read, and the synchronization of the read pointer back (up to
-three ``clk`` cycles), about 7 ``clk`` cycles plus 12 beats in flight. 32
-entries cover 19 and leave the line flowing at one beat per cycle while
+three ``clk`` cycles), about 9 ``clk`` cycles plus 11 beats in flight. 32
+entries cover 20 and leave the line flowing at one beat per cycle while
 ``hd_ready`` is high.
+
+Size
+----
+
+The first synthesis at the slow corner counted both lane options on the same
+RTL. The requirements plan eight lanes and accept four to eight, choosing the
+count nearest the block's planned 34,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - Line time
+   * - 8
+     - 14,687
+     - 3,637
+     - 171,224
+     - 512 cycles (161 kHz)
+   * - 4
+     - 13,502
+     - 3,402
+     - 157,954
+     - 1,024 cycles (80 kHz)
+
+LANES is set to 8. Neither count comes near 34,000, and eight lanes come
+nearer, keep the planned line rate and leave room for the coming 120 kHz
+heads. The window's neighbour products and sums are about half of the logic.
+Scan, the clock tree and timing repair add to these counts in layout.
 
 Memories
 --------
@@ -221,8 +256,28 @@ Floorplan
 ---------
 
 The outline is twice as wide as it is tall. Its core area is the macros'
-2,751,559 um2 plus the synthesized cell area, divided by the starting
-utilization of 46%.
+2,751,559 um2 plus the synthesized cell area of 171,224 um2, divided by the
+starting utilization of 46%, which gives 6,354,000 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (um)
+   * - Die
+     - 3,710.08 x 1,855.04
+   * - Core
+     - (79.58, 32.64) to (3,630.32, 1,822.40)
+   * - Die margin beyond the core
+     - 79.6 west and east, 32.6 north and south
+   * - Curve memory columns (x of lanes 0 to 3, and 4 to 7)
+     - 328.44, 1,071.54, 1,954.64, 2,697.74
+   * - Gaps in each row
+     - 60, 200 (bus channel, x 1,754.64 to 1,954.64) and 60
+   * - Status memory origin
+     - (575.46, 715.86), R0
+   * - Tile memory origin
+     - (2,552.08, 728.00), R0
 
 .. list-table::
    :header-rows: 1
