@@ -231,7 +231,6 @@ module eolienne_ndc #(
             ) u_lane (
                 .clk       (clk),
                 .rst_n     (core_rst_n),
-                .mem_rst_n (mem_rst_n),
                 .test_en   (scan_en),
                 .in_valid  (lane_valid),
                 .in_addr   (beat_addr),
@@ -293,7 +292,7 @@ module eolienne_ndc #(
         .SIDE_W (SIDE_W)
     ) u_dither (
         .clk        (clk),
-        .mem_rst_n  (mem_rst_n),
+        .rst_n      (core_rst_n),
         .wr_en      (tile_we),
         .wr_addr    (write_addr[7:0]),
         .wr_data    (write_data),

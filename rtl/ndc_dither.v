@@ -2,7 +2,7 @@ module ndc_dither #(
     parameter SIDE_W = 15
 ) (
     input  wire              clk,
-    input  wire              mem_rst_n,
+    input  wire              rst_n,
     input  wire              wr_en,
     input  wire [7:0]        wr_addr,
     input  wire [31:0]       wr_data,
@@ -28,7 +28,7 @@ module ndc_dither #(
 
     ndc_sram_256x32 u_tile_sram (
         .clk    (clk),
-        .rst_n  (mem_rst_n),
+        .rst_n  (rst_n),
         .cs0    (tile_rd | wr_en),
         .we0    (wr_en),
         .addr0  (wr_en ? wr_addr : {tile_row, tile_bmod, 1'b0}),

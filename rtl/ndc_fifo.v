@@ -267,13 +267,21 @@ module ndc_fifo (
     always @(posedge load_clock) begin
         if (padding) begin
             hd_data <= 32'd0;
-            hd_last <= pad_final;
             line_left <= line_left - 8'd1;
         end else begin
             hd_data <= head_word[31:0];
-            hd_last <= head_word[39:32] == 8'd0;
             line_left <= head_word[39:32];
         end
+    end
+
+    // a known hd_last from reset on, since it is a control output
+    always @(posedge load_clock or negedge head_rst_n) begin
+        if (!head_rst_n)
+            hd_last <= 1'b0;
+        else if (padding)
+            hd_last <= pad_final;
+        else
+            hd_last <= head_word[39:32] == 8'd0;
     end
 
 endmodule

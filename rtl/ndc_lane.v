@@ -3,7 +3,6 @@ module ndc_lane #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
-    input  wire                 mem_rst_n,
     input  wire                 test_en,
     input  wire                 in_valid,
     input  wire [8:0]           in_addr,
@@ -21,7 +20,7 @@ module ndc_lane #(
         for (k = 0; k < COLS; k = k + 1) begin : gen_col
             ndc_sram_512x32 u_curve_sram (
                 .clk   (clk),
-                .rst_n (mem_rst_n),
+                .rst_n (rst_n),
                 .cs    (in_valid | wr_en[k]),
                 .we    (wr_en[k]),
                 .addr  (wr_en[k] ? wr_addr : in_addr),

@@ -24,7 +24,7 @@ module ndc_dither_tb;
     wire [15:0]       out_levels;
 
     ndc_dither #(.SIDE_W(SIDE_W)) dut (
-        .clk (clk), .mem_rst_n (rst_n),
+        .clk (clk), .rst_n (rst_n),
         .wr_en (wr_en), .wr_addr (wr_addr), .wr_data (wr_data),
         .tile_rd (tile_rd), .tile_row (tile_row), .tile_bmod (tile_bmod),
         .in_valid (in_valid), .in_last (in_last), .in_blank (in_blank), .in_side (in_side),

@@ -14,13 +14,13 @@ module ndc_lane_tb;
 
     // one lane of each width share the stimulus; the single lane uses column 0
     ndc_lane #(.COLS(1)) u_single (
-        .clk (clk), .rst_n (rst_n), .mem_rst_n (rst_n), .test_en (1'b0),
+        .clk (clk), .rst_n (rst_n), .test_en (1'b0),
         .in_valid (in_valid), .in_addr (in_addr), .in_x (in_x[7:0]),
         .wr_en (wr_en[0]), .wr_addr (wr_addr), .wr_data (wr_data), .out_v (single_v)
     );
 
     ndc_lane #(.COLS(2)) u_double (
-        .clk (clk), .rst_n (rst_n), .mem_rst_n (rst_n), .test_en (1'b0),
+        .clk (clk), .rst_n (rst_n), .test_en (1'b0),
         .in_valid (in_valid), .in_addr (in_addr), .in_x (in_x),
         .wr_en (wr_en), .wr_addr (wr_addr), .wr_data (wr_data), .out_v (double_v)
     );
