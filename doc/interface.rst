@@ -463,12 +463,12 @@ own clock. Both clocks run while either reset is asserted.
        Null packet first.
    * - ``rst_n`` low, head side
      - A word already offered on ``hd_data`` stays offered until taken. Words
-       taken in the first three ``hclk`` cycles after the assertion may still
-       be words written before it. The block then completes the line of the
-       last word offered with words of level 0 and ``hd_last`` on its last
-       word, and sends the lines that follow the reset. Lines that were
-       complete in the FIFO when the reset was asserted may be lost or
-       delivered whole, never in part.
+       offered in the first three ``hclk`` cycles after the assertion may
+       still be words written before it. The block then completes the line of
+       the last word offered with words of level 0 and ``hd_last`` on its
+       last word, so that line may end in blank words, and sends the lines
+       that follow the reset. Lines in the FIFO whose first word was not
+       offered by then are lost.
    * - ``hrst_n`` low
      - ``hd_valid`` falls, and the head FIFO is cleared on both sides. The
        core takes no pixel beat while the clear is under way, discards every
@@ -477,12 +477,17 @@ own clock. Both clocks run while either reset is asserted.
        ``hrst_n`` assertion that begins while the core is out of reset; a head
        reset already under way when ``rst_n`` is released leaves it clear. The
        first word after the release is word 0 of a line, and no line begun
-       before the assertion is sent.
+       before the assertion is sent. If ``px_last`` comes inside the line that
+       is being dropped, the packet ends there and no blank beats are made.
    * - ``hrst_n`` released
      - ``hd_valid`` stays low at least until the second ``hclk`` edge after
        the release.
    * - Either reset
      - The two waveform stages have no reset and keep passing ``wf_in`` to
        ``wf_out``.
+
+The core is out of reset from the third ``clk`` edge after ``rst_n`` is
+released, and ``st_idle`` is low until then. ``st_fifo_empty`` rises within
+four ``clk`` edges of an ``hrst_n`` assertion.
 
 With ``scan_mode`` high the reset pins act directly, without synchronizers.

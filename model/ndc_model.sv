@@ -22,6 +22,11 @@ package ndc_model_pkg;
     bit optional;
     bit skippable;
     bit lost;
+    longint written_cycle;
+    bit in_fifo;
+    longint reset_edge;
+    longint edges[$];
+    longint offers[$];
   endclass
 
   class ndc_model;
@@ -104,8 +109,9 @@ package ndc_model_pkg;
       line_index = 0;
     endfunction
 
-    function void reset_head();
-      err_head = 1;
+    // a head reset that begins while the core is in reset leaves the flag clear
+    function void reset_head(bit core_running);
+      if (core_running) err_head = 1;
     endfunction
 
     // curve and lane output
@@ -374,6 +380,11 @@ package ndc_model_pkg;
 
     function bit packet_open();
       return state == PARSE_LINES || state == PARSE_MEMORY || state == PARSE_DROP;
+    endfunction
+
+    // a Lines packet stays open while beats after its last line are dropped
+    function bit band_open();
+      return state == PARSE_LINES || (state == PARSE_DROP && dropping_lines);
     endfunction
 
   endclass

@@ -219,8 +219,35 @@ module ndc_model_test;
     model.accept(64'd0, 1);
     expect_equal("resync", model.lines.size(), 0);
     expect_equal("resync error", model.err_frame, 0);
-    model.reset_head();
+    model.reset_head(1);
     expect_equal("head flag", model.err_head, 1);
+    model.reset_core();
+    model.reset_head(0);
+    expect_equal("head flag in core reset", model.err_head, 0);
+
+    // range errors come only from words received
+    model.accept(64'd0, 1);
+    model.accept(memory_header(9, 254, 6), 0);
+    model.accept({32'h2, 32'h1}, 1);
+    expect_equal("cut before the end", model.err_range, 0);
+    expect_equal("cut before the end frame", model.err_frame, 1);
+    model.accept(memory_header(12, 0, 4), 1);
+    expect_equal("bad code, no words", model.err_range, 0);
+    model.accept(memory_header(8, 511, 4), 0);
+    model.accept({32'h4, 32'h3}, 1);
+    expect_equal("word past the end received", model.err_range, 1);
+    expect_equal("last word kept", model.status[511], 3);
+
+    // band open until px_last
+    model.accept(register_header(8'h00, 2), 1);
+    model.accept(lines_header(1, 0), 0);
+    expect_equal("band open", model.band_open(), 1);
+    model.accept(64'd0, 0);
+    model.accept(64'd0, 0);
+    expect_equal("band open while dropping", model.band_open(), 1);
+    expect_equal("missing last", model.err_frame, 1);
+    model.accept(64'd0, 1);
+    expect_equal("band closed", model.band_open(), 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) $display("MODEL TEST PASS");

@@ -156,6 +156,9 @@ package ndc_bench_pkg;
     ndc_line expected[$];
     ndc_line received[$];
     logic [31:0] words[$];
+    longint edges[$];
+    longint offers[$];
+    longint reset_edge = -1000;
     int matched = 0;
     int dropped = 0;
     int filled = 0;
@@ -172,15 +175,36 @@ package ndc_bench_pkg;
       return 1;
     endfunction
 
-    // a line open at the head during a core reset is completed with level 0
-    function bit zero_tail(ndc_line got, ndc_line want);
+    // words from before a core reset may only be offered in the first three hclk cycles after it, or be the word
+    // that was on offer when it came; a word loaded at edge e is first seen at edge e + 1
+    function bit taken_in_time(ndc_line got, ndc_line want, int index);
+      return got.offers[index] <= want.reset_edge + 4;
+    endfunction
+
+    function int old_prefix(ndc_line got, ndc_line want);
       int p;
-      if (got.words.size() != want.words.size()) return 0;
       p = 0;
-      while (p < got.words.size() && got.words[p] === want.words[p]) p++;
-      if (p == 0) return 0;
-      for (int i = p; i < got.words.size(); i++) if (got.words[i] !== 32'd0) return 0;
+      while (p < got.words.size() && p < want.words.size() && got.words[p] === want.words[p] && taken_in_time(got, want, p))
+        p++;
+      return p;
+    endfunction
+
+    function int old_prefix_any(ndc_line got, ndc_line want);
+      int p;
+      p = 0;
+      while (p < got.words.size() && p < want.words.size() && got.words[p] === want.words[p]) p++;
+      return p;
+    endfunction
+
+    function bit zero_from(ndc_line got, int first);
+      for (int i = first; i < got.words.size(); i++) if (got.words[i] !== 32'd0) return 0;
       return 1;
+    endfunction
+
+    // only a line whose first word was offered by the third hclk cycle after the reset, or a line not yet whole
+    // in the FIFO, may be cut
+    function bit may_fill(ndc_line got, ndc_line want);
+      return got.offers[0] <= want.reset_edge + 4 || !want.in_fifo;
     endfunction
 
     function string show(ndc_line line);
@@ -226,19 +250,54 @@ package ndc_bench_pkg;
         if (verbose)
           $display("%t line %0d: %0d words received,%s; %0d expected%s%s", $realtime, want.serial, got.words.size(),
                    show(got), want.words.size(), want.optional ? " optional" : "", want.skippable ? " skippable" : "");
-        if (same_words(got, want)) begin
-          void'(received.pop_front());
-          void'(expected.pop_front());
-          matched++;
-        end else if (want.optional && zero_tail(got, want)) begin
-          void'(received.pop_front());
-          void'(expected.pop_front());
-          matched++;
-          filled++;
-          while (expected.size() > 0 && expected[0].optional) begin
-            void'(expected.pop_front());
-            dropped++;
+        if (want.optional) begin
+          int p;
+          p = old_prefix(got, want);
+          if (verbose) begin
+            string text;
+            text = "";
+            foreach (got.edges[i]) text = {text, $sformatf(" %0d", got.edges[i] - want.reset_edge)};
+            $display("  %0d old words in time; hclk edges after the reset:%s; offered %0d, in FIFO %b", p, text,
+                     got.offers[0], want.in_fifo);
           end
+          if (p == want.words.size() && p == got.words.size()) begin
+            void'(received.pop_front());
+            void'(expected.pop_front());
+            matched++;
+            continue;
+          end
+          if (p > 0 && got.words.size() == want.words.size() && zero_from(got, p)) begin
+            if (!may_fill(got, want))
+              ndc_report::error($sformatf("line %0d, whole in the FIFO at the core reset, cut after %0d of %0d words",
+                                          want.serial, p, want.words.size()));
+            void'(received.pop_front());
+            void'(expected.pop_front());
+            matched++;
+            filled++;
+            while (expected.size() > 0 && expected[0].optional) begin
+              void'(expected.pop_front());
+              dropped++;
+            end
+            continue;
+          end
+          // the same words, but some taken too late
+          if (same_words(got, want) || (got.words.size() == want.words.size() && zero_from(got, old_prefix_any(got, want)) &&
+                                        old_prefix_any(got, want) > p)) begin
+            ndc_report::error($sformatf("line %0d word %0d, from before the core reset, taken %0d hclk cycles after it",
+                                        want.serial, p, got.edges[p] - want.reset_edge));
+            void'(received.pop_front());
+            void'(expected.pop_front());
+            while (expected.size() > 0 && expected[0].optional) begin
+              void'(expected.pop_front());
+              dropped++;
+            end
+            continue;
+          end
+        end
+        if (!want.optional && same_words(got, want)) begin
+          void'(received.pop_front());
+          void'(expected.pop_front());
+          matched++;
         end else if (want.optional || want.skippable) begin
           void'(expected.pop_front());
           dropped++;
@@ -256,31 +315,48 @@ package ndc_bench_pkg;
     endfunction
 
     // returns 1 at the end of a line
-    function bit receive(logic [31:0] data, logic last);
+    function bit receive(logic [31:0] data, logic last, longint hclk_edge, longint offer_edge);
       ndc_line line;
       words.push_back(data);
+      edges.push_back(hclk_edge);
+      offers.push_back(offer_edge);
       if (!last) begin
         if (words.size() > 256) begin
           ndc_report::error("more than 256 words without hd_last");
-          words.delete();
+          clear_words();
         end
         return 0;
       end
       line = new();
       line.words = words;
-      words.delete();
+      line.edges = edges;
+      line.offers = offers;
+      clear_words();
       received.push_back(line);
       match();
       return 1;
     endfunction
 
-    function void core_reset();
-      foreach (expected[i]) expected[i].optional = 1;
+    function void clear_words();
+      words.delete();
+      edges.delete();
+      offers.delete();
+    endfunction
+
+    // hclk_edge and cycle count the edges of each clock before the assertion
+    function void core_reset(longint hclk_edge, longint cycle);
+      foreach (expected[i])
+        if (!expected[i].optional) begin
+          expected[i].optional = 1;
+          expected[i].reset_edge = hclk_edge;
+          expected[i].in_fifo = expected[i].written_cycle <= cycle;
+        end
+      reset_edge = hclk_edge;
     endfunction
 
     function void head_reset();
       foreach (expected[i]) expected[i].lost = 1;
-      words.delete();
+      clear_words();
     endfunction
 
     // at a quiet point every mandatory line must have come and nothing else
@@ -294,7 +370,7 @@ package ndc_bench_pkg;
         void'(expected.pop_front());
       end
       received.delete();
-      words.delete();
+      clear_words();
     endfunction
   endclass
 
@@ -407,6 +483,10 @@ module eolienne_ndc_tb;
   int ready_percent = 100;
   longint words_received = 0;
   longint beats_accepted = 0;
+  longint pixel_beats = 0;
+  longint last_pixel_cycle = 0;
+  int head_grants = 0;
+  longint head_edges = 0;
 
   // reset tracking
   bit core_in_reset = 0;
@@ -415,21 +495,26 @@ module eolienne_ndc_tb;
   bit head_checks = 0;
   int clk_since_release = 99;
   int hclk_since_release = 99;
+  int clk_since_core_assert = 99;
+  int clk_since_head_assert = 99;
+  bit core_clear = 0;
+  bit head_clear = 0;
   longint hrst_cycle = -1;
   longint hrst_bound = -1;
   bit hrst_bound_pending = 0;
   bit err_head_known = 1;
   bit head_hold_valid = 0;
   realtime core_release_time = -1000.0;
-  realtime head_release_time = -1000.0;
 
   // status tracking
   bit head_inside = 0;
-  realtime head_change_time = 0.0;
-  realtime head_unsettled_until = 0.0;
+  realtime inside_times[$];
+  bit inside_values[$];
+  realtime clk_edges[4] = '{0.0, 0.0, 0.0, 0.0};
   longint clear_until[4] = '{-1, -1, -1, -1};
   longint open_cycle = Never;
-  longint band_zero_from = Never;
+  bit band_expected = 0;
+  ndc_line blank_line = null;
   longint blank_until = -1;
   bit fifo_check = 0;
   longint pixel_times[$];
@@ -506,32 +591,54 @@ module eolienne_ndc_tb;
     stimulus.send_random_splits();
   endfunction
 
+  function automatic void head_inside_change(bit value);
+    head_inside = value;
+    inside_times.push_back($realtime);
+    inside_values.push_back(value);
+  endfunction
+
+  // st_head_line may show the head drive as it was between the third and the second clk edge before
+  function automatic bit head_line_allowed(bit value);
+    bit earlier;
+    earlier = 0;
+    foreach (inside_times[i]) begin
+      if (inside_times[i] <= clk_edges[3]) earlier = inside_values[i];
+      else if (inside_times[i] < clk_edges[2] && inside_values[i] == value) return 1;
+    end
+    return earlier == value;
+  endfunction
+
   // reset events
-  // st_err_head is not settled where the two resets meet inside the block
   function automatic void core_reset_event();
     model.reset_core();
-    if (head_in_reset || $realtime - head_release_time < 8.0 * clk_period) err_head_known = 0;
-    scoreboard.core_reset();
+    err_head_known = 1;
+    scoreboard.core_reset(head_edges, clk_cycle);
     core_in_reset = 1;
     core_checks = 0;
     clk_since_release = 99;
+    clk_since_core_assert = 0;
+    core_clear = 1;
     foreach (clear_until[i]) clear_until[i] = Never;
     open_cycle = Never;
-    band_zero_from = Never;
+    band_expected = 0;
+    blank_line = null;
     blank_until = -1;
     fifo_check = 0;
   endfunction
 
+  // The spec leaves open the clk edge at which the core leaves reset, so a head reset that begins before the
+  // third edge after the rst_n release may or may not set st_err_head.
   function automatic void head_reset_event();
-    model.reset_head();
-    if (core_in_reset || $realtime - core_release_time < 3.0 * clk_period) err_head_known = 0;
+    model.reset_head(!core_in_reset);
+    if (!core_in_reset && clk_since_release <= 2) err_head_known = 0;
     scoreboard.head_reset();
     head_in_reset = 1;
     head_checks = 0;
     hclk_since_release = 99;
+    clk_since_head_assert = 0;
+    head_clear = 1;
     head_hold_valid = 0;
-    head_inside = 0;
-    head_change_time = $realtime;
+    head_inside_change(0);
     hrst_cycle = clk_cycle;
     hrst_bound = Never;
     hrst_bound_pending = 1;
@@ -581,7 +688,6 @@ module eolienne_ndc_tb;
       hrst_n = 1'b1;
       head_in_reset = 0;
       hclk_since_release = 0;
-      head_release_time = $realtime;
     end
   endtask
 
@@ -600,13 +706,11 @@ module eolienne_ndc_tb;
   function automatic void take_beat();
     beat_t beat;
     ndc_line line;
-    bit lines_before;
     beat = stimulus.queue.pop_front();
     if (beat.data !== px_data || beat.last !== px_last) report_error("bench: source queue out of step");
     if (clk_cycle <= blank_until)
       report_error($sformatf("beat taken %0d cycles after an early px_last, while blank beats are made",
                              clk_cycle - (blank_until - model.blank_beats)));
-    lines_before = model.state == PARSE_LINES || model.dropping_lines;
     model.stamp = clk_cycle;
     model.accept(beat.data, beat.last);
     beats_accepted++;
@@ -614,22 +718,26 @@ module eolienne_ndc_tb;
 
     if (model.was_pixel) begin
       pixel_times.push_back(clk_cycle);
+      pixel_beats++;
+      last_pixel_cycle = clk_cycle;
+      if (head_in_reset && clk_since_head_assert >= 4) report_error("pixel beat taken while the head FIFO is cleared");
       if (hrst_bound_pending && !head_in_reset) begin
         hrst_bound = clk_cycle;
         hrst_bound_pending = 0;
       end
+      if (!core_in_reset) core_clear = 0;
+      if (!head_in_reset) head_clear = 0;
     end
     if (model.was_header && model.packet_kind == 4) begin
       status_header_count++;
       status_header_time = $realtime;
     end
+    // a line dropped after a head reset may end without blank beats
     if (model.ended_early) begin
       early_end_count++;
-      blank_until = clk_cycle + model.blank_beats;
-      band_zero_from = Never;
-    end else if (!(model.state == PARSE_LINES || model.dropping_lines)) begin
-      if (lines_before || band_zero_from == Never || model.was_header) band_zero_from = clk_cycle + 3;
+      if (model.line_first_cycle > hrst_cycle) blank_until = clk_cycle + model.blank_beats;
     end
+    band_expected = model.band_open();
     if (!model.packet_open()) open_cycle = Never;
     else if (model.was_header) open_cycle = clk_cycle;
     for (int i = 0; i < 4; i++) if (model.cleared[i]) clear_until[i] = clk_cycle + 24;
@@ -638,6 +746,9 @@ module eolienne_ndc_tb;
     while (model.lines.size() > 0) begin
       line = model.lines.pop_front();
       line.optional = 0;
+      // in the FIFO at most 12 cycles after its last beat, or after its blank beats end
+      line.written_cycle = line.blank_tail ? Never : clk_cycle + 12;
+      if (line.blank_tail) blank_line = line;
       line.lost = line.first_cycle <= hrst_cycle;
       line.skippable = line.first_cycle < hrst_bound;
       if (line.unknown) report_error($sformatf("bench: line %0d reads memory never written", line.serial));
@@ -666,6 +777,14 @@ module eolienne_ndc_tb;
     void'($urandom(seed + 1));
     forever begin
       @(posedge clk);
+      for (int i = 3; i > 0; i--) clk_edges[i] = clk_edges[i-1];
+      clk_edges[0] = $realtime;
+      while (inside_times.size() > 1 && inside_times[1] <= clk_edges[3]) begin
+        void'(inside_times.pop_front());
+        void'(inside_values.pop_front());
+      end
+      if (clk_since_core_assert < 99) clk_since_core_assert++;
+      if (clk_since_head_assert < 99) clk_since_head_assert++;
 
       // waveform bus
       if (wf_count >= 2 && wf_out !== wf_older)
@@ -680,6 +799,18 @@ module eolienne_ndc_tb;
       if (clk_since_release <= 2 && px_ready !== 1'b0)
         report_error($sformatf("px_ready high at clk edge %0d after the rst_n release", clk_since_release));
       if (clk_since_release == 3) core_checks = 1;
+
+      // the head FIFO reads empty while it is cleared and until a pixel beat is taken
+      if (((core_clear && clk_since_core_assert >= 2) || (head_clear && clk_since_head_assert >= 5)) &&
+          st_fifo_empty !== 1'b1)
+        report_error($sformatf("st_fifo_empty %b while the head FIFO is cleared, %0d clk edges after the %s reset %s",
+                               st_fifo_empty, core_clear ? clk_since_core_assert : clk_since_head_assert,
+                               core_clear ? "core" : "head",
+                               (core_clear ? core_in_reset : head_in_reset) ? "assertion" : "assertion, now released"));
+      if (blank_line != null && px_ready === 1'b1 && !core_in_reset) begin
+        blank_line.written_cycle = clk_cycle + 12;
+        blank_line = null;
+      end
 
       flags[0] = st_err_frame;
       flags[1] = st_err_type;
@@ -698,15 +829,15 @@ module eolienne_ndc_tb;
         // packet state
         if (model.packet_open() && clk_cycle >= open_cycle + 2 && st_idle !== 1'b0)
           report_error("st_idle high while a packet is open");
-        if (model.state == PARSE_LINES && clk_cycle >= open_cycle + 2 && st_band !== 1'b1)
-          report_error("st_band low while a Lines packet is open");
-        if ((model.state == PARSE_HEADER || model.state == PARSE_MEMORY ||
-             (model.state == PARSE_DROP && !model.dropping_lines)) && clk_cycle >= band_zero_from && st_band !== 1'b0)
-          report_error("st_band high with no Lines packet open");
+        if (model.state == PARSE_RESYNC && clk_since_release >= 4 && st_idle !== 1'b1)
+          report_error($sformatf("st_idle low while the block waits for px_last, %0d clk edges after the release",
+                                 clk_since_release));
+        if (st_band !== band_expected)
+          report_error($sformatf("st_band %b after the edge that took beat %0d, expected %b", st_band, beats_accepted,
+                                 band_expected));
 
         // head drive state, two to three cycles late
-        if (!head_in_reset && $realtime - head_change_time > 6.0 * clk_period && $realtime > head_unsettled_until &&
-            $realtime - core_release_time > 6.0 * clk_period && st_head_line !== head_inside)
+        if (!head_in_reset && $realtime - core_release_time > 6.0 * clk_period && !head_line_allowed(st_head_line))
           report_error($sformatf("st_head_line %b, head drive %s a line", st_head_line,
                                  head_inside ? "inside" : "outside"));
 
@@ -756,12 +887,15 @@ module eolienne_ndc_tb;
   initial begin : head_side
     logic [31:0] data_previous;
     logic last_previous;
+    longint offer_edge;
     data_previous = '0;
+    offer_edge = 0;
     last_previous = 1'b0;
     wait (bench_ready);
     void'($urandom(seed + 2));
     forever begin
       @(posedge hclk);
+      head_edges++;
       if (hclk_since_release < 99) hclk_since_release++;
       if (hclk_cycle > 2 && !hrst_n && hd_valid !== 1'b0) report_error("hd_valid high while hrst_n is low");
       if (hclk_since_release <= 2 && hd_valid !== 1'b0)
@@ -777,24 +911,21 @@ module eolienne_ndc_tb;
           words_received++;
           beats_delivered += 2;
           last_progress = clk_cycle;
-          if (scoreboard.receive(hd_data, hd_last)) begin
-            if (head_inside) head_change_time = $realtime;
-            head_inside = 0;
+          if (head_grants > 0) head_grants--;
+          if (scoreboard.receive(hd_data, hd_last, head_edges, head_hold_valid ? offer_edge : head_edges)) begin
+            if (head_inside) head_inside_change(0);
           end else begin
-            if (!head_inside) head_change_time = $realtime;
-            head_inside = 1;
+            if (!head_inside) head_inside_change(1);
           end
         end
+        if (!head_hold_valid) offer_edge = head_edges;
         head_hold_valid = hd_valid === 1'b1 && hd_ready !== 1'b1;
-
-        // whether the head drive is inside a line while a first word waits is not settled
-        if (hd_valid === 1'b1 && !head_inside) head_unsettled_until = $realtime + HclkPeriod + 6.0 * clk_period;
         data_previous = hd_data;
         last_previous = hd_last;
       end
 
       #1.3;
-      hd_ready = $urandom_range(99) < ready_percent;
+      hd_ready = head_grants > 0 || $urandom_range(99) < ready_percent;
     end
   end
 
@@ -1041,10 +1172,12 @@ module eolienne_ndc_tb;
     push(lines_header(1, 0), 0);
     push(64'd5, 1);
     send_lines(1, 0, 16);
+    settle("register without last");
+    clear_errors();
     push(status_header(8 * 2 + 3, 4'b0111), 0);
     push(64'd6, 1);
     send_lines(1, 0, 16);
-    settle("register and status without last");
+    settle("status without last");
     clear_errors();
 
     push(memory_header(2, 0, 8), 0);
@@ -1093,6 +1226,22 @@ module eolienne_ndc_tb;
     settle("bad memory code");
     clear_errors();
 
+    // only words that arrive can be out of range
+    push(memory_header(9, 254, 6), 0);
+    push({random_word(), random_word()}, 1);
+    push(memory_header(8, 510, 5), 0);
+    push({32'h0, 32'h0}, 1);
+    push(memory_header(12, 0, 4), 1);
+    push(memory_header(15, 7, 1), 1);
+    send_lines(1, 31, 16);
+    settle("cut before the end");
+    clear_errors();
+    push(memory_header(8, 511, 4), 0);
+    push({32'h0, 32'h0}, 1);
+    send_lines(1, 0, 16);
+    settle("cut after the end");
+    clear_errors();
+
     push({4'd5, 60'd0}, 1);
     push({4'd15, 60'h0fff_ffff_ffff_fff}, 0);
     push({4'd1, 60'd0}, 0);
@@ -1120,6 +1269,36 @@ module eolienne_ndc_tb;
     clear_errors();
   endtask
 
+  // wait until no pixel beat has been taken for a while
+  task automatic wait_pixels_stop();
+    do wait_cycles(20); while (clk_cycle - last_pixel_cycle < 80);
+  endtask
+
+  // 34 beats fill an empty block with the head drive stopped, and each word taken lets two more in
+  task automatic check_capacity();
+    longint count;
+    ready_percent = 0;
+    gap_percent = 0;
+    count = pixel_beats;
+    send_lines(3, 0, 64);
+    wait_pixels_stop();
+    if (pixel_beats - count != 34)
+      report_error($sformatf("%0d pixel beats taken with hd_ready low, expected 34", pixel_beats - count));
+    for (int word = 0; word < 5; word++) begin
+      count = pixel_beats;
+      head_grants = 1;
+      wait (head_grants == 0);
+      wait_pixels_stop();
+      if (pixel_beats - count != 2)
+        report_error($sformatf("%0d pixel beats taken after head word %0d, expected 2", pixel_beats - count, word));
+    end
+    head_grants = 3;
+    wait (head_grants == 0);
+    wait_pixels_stop();
+    ready_percent = 100;
+    settle("capacity");
+  endtask
+
   // head drive backpressure and source gaps
   task automatic test_backpressure();
     int failed_list[$] = '{0, 1, 250, 251, 511};
@@ -1127,6 +1306,7 @@ module eolienne_ndc_tb;
     send_random_splits();
     send_register(8'h00, 64);
     settle("load");
+    check_capacity();
     for (int round = 0; round < 4; round++) begin
       ready_percent = 15 + 20 * round;
       gap_percent = 40 - 10 * round;
@@ -1296,6 +1476,31 @@ module eolienne_ndc_tb;
 
     // reset across a status update, other status words must stay
     test_status_reset();
+
+    test_reset_backlog();
+  endtask
+
+  // whole lines wait in the FIFO and the head drive starts taking them just before the core reset
+  task automatic test_reset_backlog();
+    for (int step = 0; step < 25; step++) begin
+      realtime when;
+      send_register(8'h00, step < 15 ? 2 : 4);
+      settle("backlog load");
+      ready_percent = 0;
+      send_lines(20, step, step < 15 ? 2 : 4);
+      wait_pixels_stop();
+      ready_percent = 100;
+      repeat (step % 5) @(posedge hclk);
+      when = $realtime + 0.3 + 3.9 * (step / 5);
+      #(when - $realtime);
+      while (near_edge($realtime, 0.05)) #0.1;
+      assert_resets(1, 0);
+      #(minimum_reset());
+      release_resets(1, 0);
+      recover_core(8);
+      send_lines(2, 0, 8);
+      settle($sformatf("core reset with a backlog %0d", step));
+    end
   endtask
 
   task automatic test_status_reset();
@@ -1375,6 +1580,30 @@ module eolienne_ndc_tb;
     settle("head reset twice");
     clear_errors();
 
+    // the stream pauses mid-line, so the last beat waits in the window
+    push(lines_header(2, 0), 0);
+    for (int b = 0; b < 9; b++) push(contone_beat(ContoneRandom, 0, 0, b), 0);
+    wait_source_empty();
+    wait_cycles(30);
+    reset_pulse(0, 1);
+    wait_cycles(10);
+    for (int b = 9; b < 128; b++) push(contone_beat(ContoneRandom, 0, b / 64, b % 64), b == 127);
+    send_lines(1, 2, 64);
+    settle("head reset in a pause");
+    clear_errors();
+
+    // the rest of the dropped line ends early
+    push(lines_header(2, 0), 0);
+    for (int b = 0; b < 9; b++) push(contone_beat(ContoneRandom, 0, 0, b), 0);
+    wait_source_empty();
+    wait_cycles(30);
+    reset_pulse(0, 1);
+    wait_cycles(10);
+    for (int b = 9; b < 20; b++) push(contone_beat(ContoneRandom, 0, 0, b), b == 19);
+    send_lines(1, 2, 64);
+    settle("head reset, then an early end");
+    clear_errors();
+
     // while blank beats wait for FIFO space
     count = early_end_count;
     ready_percent = 0;
@@ -1434,6 +1663,55 @@ module eolienne_ndc_tb;
     send_lines(2, 3, 32);
     settle("head reset then core reset");
     clear_errors();
+
+    test_scan_mode();
+  endtask
+
+  // scan_mode changes only while both resets are asserted
+  task automatic switch_scan_mode(bit value);
+    wait_quiet();
+    assert_resets(1, 1);
+    #(0.5 * minimum_reset());
+    scan_mode = value;
+    #(0.5 * minimum_reset());
+    release_resets(1, 1);
+    recover_core(32);
+    send_lines(2, 0, 32);
+    settle($sformatf("scan_mode %b", value));
+  endtask
+
+  // each reset pin acts straight on its domain
+  task automatic test_scan_mode();
+    switch_scan_mode(1);
+    ready_percent = 80;
+    send_lines(6, 0, 32);
+    wait_inside(2);
+    reset_pulse(1, 0);
+    recover_core(32);
+    send_lines(2, 3, 32);
+    settle("scan mode core reset");
+
+    send_lines(6, 0, 32);
+    wait_inside(2);
+    reset_pulse(0, 1);
+    send_lines(2, 3, 32);
+    settle("scan mode head reset");
+    clear_errors();
+
+    send_lines(6, 0, 32);
+    wait_inside(2);
+    reset_pulse(1, 1);
+    recover_core(32);
+    send_lines(2, 3, 32);
+    settle("scan mode both resets");
+    clear_errors();
+
+    reset_pulse(1, 0);
+    recover_core(32);
+    send_lines(1, 0, 32);
+    settle("scan mode idle core reset");
+    ready_percent = 100;
+    switch_scan_mode(0);
   endtask
 
   // reset assertion swept across the clock phases while words flow
@@ -1550,7 +1828,7 @@ module eolienne_ndc_tb;
         address = ($urandom_range(3) == 0) ? size - $urandom_range(1, 6) : $urandom_range(size - 12);
         if ($urandom_range(5) == 0) address = ($urandom_range(3) == 0) ? $urandom_range(511) : $urandom_range(24);
         for (int a = 0; a < count; a++) words.push_back(code < 8 ? curve_word(CurveRandom) : random_word());
-        short = code < 10 && address + count <= size && $urandom_range(5) == 0;
+        short = $urandom_range(4) == 0;
         if (short) begin
           int sent;
           sent = $urandom_range((count + 1) / 2 - 1);
