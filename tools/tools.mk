@@ -53,8 +53,54 @@ $(SYNTH_DIR)/equivalence.json: $(SYNTH_DIR)/eolienne_ndc.v $(SYNTH_DIR)/ref.v $(
 		grep -h 'Verdict' $(EQUIVALENCE_PART)/equivalence.out; \
 		test $$status -eq 0 || { rm -f $(EQUIVALENCE_PART)/equivalence.json; echo "exit $$status"; exit 1; }
 
+# proof of the placed netlist
+# scan is compared in functional mode: scan_en is held low, and the scan
+# outputs are taken off the reference and off the netlist's functional copy
+PLACED_DIR = $(dir $(SYNTH_DIR))placed
+PLACED_PART = $(notdir $(PLACED_DIR))
+
+$(PLACED_DIR)/ref.v: $(SYNTH_DIR)/lanes $(MACRO_VIEWS) $(SYNTH_SOURCES)
+	mkdir -p $(@D)
+	$(SYNTHESIS) ref --top eolienne_ndc --lib $(SLOW_LIBERTY) $(foreach view,$(filter %.lib,$(MACRO_VIEWS)),--lib $(view)) \
+		-G LANES=$(LANES) --remove-port scan_out --findings $(PLACED_DIR)/ref.findings -o $@ $(SYNTH_SOURCES)
+
+$(PLACED_DIR)/equivalence.yaml: $(SYNTH_DIR)/lanes $(MACRO_VIEWS)
+	mkdir -p $(@D)
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['$(PLACED_PART)/ref.v', '$(PLACED_PART)/ref.v.boxes']" \
+		"  - ['$(PLACED_PART)/functional.v', '$(PLACED_PART)/ref.v.boxes']" \
+		"verilog_design1_top: 'eolienne_ndc'" \
+		"verilog_design2_top: 'eolienne_ndc'" \
+		"liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(EQUIVALENCE_LIBERTY)))]" \
+		"mode: replace" \
+		"golden_x: dont_care" \
+		"coarse_cells: true" \
+		"clock: ['clk', 'hclk']" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['$(EQUIVALENCE_PART)/stages']" \
+		"threads: 8" \
+		"budget_wall_s: $(EQUIVALENCE_WALL_S)" \
+		"report_json: '$(PLACED_PART)/equivalence.json'" \
+		"log_file: '$(PLACED_PART)/equivalence.log'" > $@
+
+$(PLACED_DIR)/equivalence.json: $(PLACED_DIR)/functional.v $(PLACED_DIR)/ref.v $(PLACED_DIR)/equivalence.yaml \
+		$(SYNTH_DIR)/eolienne_ndc.v
+	rm -f $@
+	cd $(EQUIVALENCE_HOME) && $(EQUIVALENCE) --config $(PLACED_PART)/equivalence.yaml \
+		> $(PLACED_PART)/equivalence.out 2>&1; status=$$?; \
+		grep -h 'Verdict' $(PLACED_PART)/equivalence.out; \
+		test $$status -eq 0 || { rm -f $(PLACED_PART)/equivalence.json; echo "exit $$status"; exit 1; }
+
 # place and route
 # laypnr runs the flow's OpenROAD steps and writes the DEF views
 PLACE_AND_ROUTE ?= /usr/local/bin/laypnr
 FLOW_TOOLS = OPENROAD_EXE=$(PLACE_AND_ROUTE)
 FLOW_SCRIPT_RUN = $(PLACE_AND_ROUTE) -exit -no_init -threads 8
+
+# clock tree options of the router's own
+# The tree builder spends skew on data paths unless bounded, and aims at the
+# library's clock slew limit unless given one: 0.2 ns at the slow corner
+# kept the clock pins under 125 ps at the typical corner.
+FLOW_TOOLS += 'CTS_TOOL_ARGS=-max_slew 0.2 -max_skew 0.15 -useful_skew 0'
