@@ -45,7 +45,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/eolienne_ndc/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/eolienne_ndc/base
 FLOW_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(abspath $(MACRO_VIEWS)))
-FLOW_VIEWS := flow/write_def.tcl flow/picture.tcl flow/congestion.tcl
+FLOW_VIEWS := flow/write_def.tcl flow/picture.tcl flow/congestion.tcl flow/layout_picture.tcl
 FLOW_INPUTS := flow/config.mk $(filter-out $(FLOW_VIEWS),$(wildcard flow/*.tcl)) setup/dont_use.txt setup/layer_rc.tcl \
 	$(MACRO_VIEWS)
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -89,3 +89,138 @@ place-congestion: $(FLOW_RESULTS)/3_place.odb
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_LEFS="$(FLOW_LEFS)" CHECK_NETLIST=$(SYNTH_DIR)/eolienne_ndc.v CHECK_CONFIG=flow/config.mk \
 		openroad -exit -no_init scripts/check_floorplan.tcl
+
+# continuous integration
+# ci-flow builds through placement and then runs every check on the placed
+# design, so that one run shows all that fails
+.PHONY: ci-flow check-placed equivalence-placed signoff-early
+
+PLACED_LIBERTY := $(KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(abspath $(MACRO_VIEWS)))
+
+$(PLACED_DIR)/eolienne_ndc.v $(PLACED_DIR)/functional.v &: $(FLOW_RESULTS)/3_place.odb flow/write_netlist.tcl
+	mkdir -p $(PLACED_DIR)
+	FLOW_ODB=$< FLOW_NETLIST=$(PLACED_DIR)/eolienne_ndc.v FLOW_FUNCTIONAL_NETLIST=$(PLACED_DIR)/functional.v \
+		$(FLOW_SCRIPT_RUN) flow/write_netlist.tcl
+
+check-placed: $(FLOW_RESULTS)/3_place.def
+	mkdir -p $(PLACED_DIR)
+	status=0; \
+	for mode in func shift; do \
+		log=$(PLACED_DIR)/check_placed_$$mode.log; \
+		CHECK_DEF=$< CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(PLACED_LIBERTY)" CHECK_SDC=constraints/$$mode.sdc \
+			openroad -exit -no_init scripts/check_placed.tcl > $$log 2>&1 || { status=1; tail -n 3 $$log; }; \
+		grep -E '^(PASS|FAIL|note)' $$log | sed "s/^/$$mode: /"; \
+	done; \
+	exit $$status
+
+equivalence-placed: $(PLACED_DIR)/equivalence.json
+
+signoff-early: $(FLOW_RESULTS)/3_place.def
+	signoff run signoff/eolienne_ndc.toml --early $< --out build/signoff/early -j 4
+
+ci-flow:
+	$(MAKE) --no-print-directory synth place
+	status=0; \
+	for target in check-floorplan check-placed equivalence-placed signoff-early; do \
+		$(MAKE) --no-print-directory $$target || { echo "ci-flow: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# clock tree, routing and final views
+# Each stage starts from the database of the one before and leaves a DEF
+# beside its own. Routing is judged at global routing (make grt, with its
+# congestion report and picture) before detailed routing starts from it.
+.PHONY: cts grt route final layout-report clock-slew
+
+cts: $(FLOW_RESULTS)/4_cts.def
+
+grt: cts $(FLOW_RESULTS)/5_1_grt.def $(FLOW_WORK)/grt.png
+
+route: grt $(FLOW_RESULTS)/5_route.def
+
+final: route $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds doc/layout.png
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) route
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/5_1_grt.def $(FLOW_RESULTS)/5_route.def: %.def: %.odb
+	FLOW_ODB=$< FLOW_DEF=$@ $(FLOW_SCRIPT_RUN) flow/write_def.tcl
+
+# stream
+# The platform's layer table leaves out the fill layers, so its copy maps
+# them to the kit's fill datatype (28). Pin shapes are copied from the pin
+# datatype (16) to drawing (20), which the kit's rule deck reads as metal.
+FLOW_LAYERS := $(FLOW_WORK)/sky130hd.lyt
+FILL_LAYERS := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'
+
+$(FLOW_LAYERS): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(@D)
+	sed "/'met1\.drawing : 68\/20'/ s#)</layer-map>#;$(FILL_LAYERS))</layer-map>#" $< > $@.part
+	test `grep -c "met1.FILL : 36/28" $@.part` -eq 1
+	mv $@.part $@
+
+$(FLOW_RESULTS)/6_1_merged.gds: $(FLOW_RESULTS)/6_final.def $(FLOW_LAYERS)
+	$(FLOW_MAKE) KLAYOUT_TECH_FILE=$(FLOW_LAYERS) do-klayout_tech do-klayout do-gds-merged
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_merged.gds flow/pin_shapes.py
+	klayout -b -r flow/pin_shapes.py -rd input=$< -rd output=$(@:.gds=.part.gds)
+	mv $(@:.gds=.part.gds) $@
+
+# pictures
+$(FLOW_WORK)/grt.png: $(FLOW_RESULTS)/5_1_grt.def flow/picture.tcl
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/picture.tcl
+
+# the picture is drawn before metal fill, which would cover the wires
+doc/layout.png: $(FLOW_RESULTS)/5_route.def flow/layout_picture.tcl
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/layout_picture.tcl
+	test `stat -c %s $@` -lt 300000
+
+# own checks on the routed block
+# Each corner is extracted with the kit's rules and timed in each mode, as
+# sign-off does. clock-slew fails on a clock pin over the specification's
+# limit, or on any run that does not finish.
+LAYOUT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+LAYOUT_MODES := func shift
+LAYOUT_CHECKS := $(FLOW_WORK)/checks
+LAYOUT_ENV = LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_LEFS="$(FLOW_LEFS)" \
+	LAYOUT_MACRO_LIBS="$(filter %.lib,$(abspath $(MACRO_VIEWS)))"
+
+clock-slew: $(FLOW_RESULTS)/6_final.def scripts/clock_slew.tcl scripts/layout_session.tcl
+	mkdir -p $(LAYOUT_CHECKS)
+	status=0; \
+	for corner in $(LAYOUT_CORNERS); do \
+		for mode in $(LAYOUT_MODES); do \
+			log=$(LAYOUT_CHECKS)/clock_slew_$${corner}_$$mode.log; \
+			$(LAYOUT_ENV) LAYOUT_CORNER=$$corner LAYOUT_MODE=$$mode LAYOUT_SDC=constraints/$$mode.sdc \
+				LAYOUT_SPEF=$(LAYOUT_CHECKS)/$${corner}_$$mode.spef \
+				openroad -exit -no_init scripts/clock_slew.tcl > $$log 2>&1 || status=1; \
+			grep -h '^clock_slew:\|^Error' $$log; \
+			grep -q '^clock_slew: PASS' $$log || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+layout-report: $(FLOW_RESULTS)/6_final.def scripts/layout_report.tcl scripts/layout_session.tcl
+	mkdir -p $(LAYOUT_CHECKS)
+	for corner in $(LAYOUT_CORNERS); do \
+		log=$(LAYOUT_CHECKS)/layout_report_$$corner.log; \
+		$(LAYOUT_ENV) LAYOUT_CORNER=$$corner LAYOUT_MODE=func LAYOUT_SDC=constraints/func.sdc \
+			LAYOUT_SPEF=$(LAYOUT_CHECKS)/$${corner}_report.spef \
+			openroad -exit -no_init scripts/layout_report.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+		grep -h '^layout\|^Clock\|setup skew\|latency' $$log; \
+	done

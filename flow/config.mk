@@ -37,7 +37,7 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.30
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 
@@ -45,3 +45,25 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
+
+# clock tree
+# The trunk and memory branches are built by clock_tree.tcl, the tree builder
+# fills in below them, and timing is repaired once port delays follow the tree.
+export CLOCK_TREE_CELLS = $(shell grep -v '^\#' $(PROJECT_DIR)/setup/clock_tree_cells.txt)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
+export CTS_ARGS = -buf_list {$(CLOCK_TREE_CELLS)} $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
+export PROJECT_SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export HOLD_SLACK_MARGIN = 0.15
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+
+# fill
+export USE_FILL = 1
+
+# stream
+export ADDITIONAL_GDS = $(foreach memory,$(MEMORIES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(memory).gds)

@@ -280,9 +280,9 @@ foreach cell {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf
   set next {}
   set number 0
   foreach group [split_by_location $loads $limit] {
-    set name "scan_en_tree_${level}_$number"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # a buffer and its net never share a name, which netlist readers refuse
+    set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$number"]
+    set net [odb::dbNet_create $block "scan_en_tree_${level}_$number"]
     set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
     $buffer setLocation $x $y
@@ -304,4 +304,8 @@ foreach cell {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf
 foreach buffer $tree {
   $buffer setDoNotTouch 1
 }
+
+# the tree buffers come after the power grid, so its supply connections are made again
+global_connect
+
 puts "scan: [llength $chains] chains of [lmap entry $chains {llength [lindex $entry 1]}] flip-flops"

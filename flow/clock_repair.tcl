@@ -1,0 +1,31 @@
+# constraints with the tree built
+# Port delays follow the tree once ::clock_tree_built is set. The flow has
+# dropped SDC_FILE by this step, so the path comes under a name of its own.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC_FILE)
+
+# the clock-only drives are barred again for data
+set_dont_use $::clock_only_cells
+
+# every gated clock has a tree
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated == "NULL" || [set net [$gated getNet]] == "NULL"} {
+    continue
+  }
+  set bare 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] != "CLK"} {
+      set bare 0
+    }
+  }
+  if {$bare} {
+    error "clock gate [$inst getName] drives its registers with no tree"
+  }
+}
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
