@@ -93,7 +93,7 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 # continuous integration
 # ci-flow builds through placement and then runs every check on the placed
 # design, so that one run shows all that fails
-.PHONY: ci-flow check-placed equivalence-placed signoff-early
+.PHONY: ci ci-flow check-placed equivalence-placed signoff-early
 
 PLACED_LIBERTY := $(KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(abspath $(MACRO_VIEWS)))
 
@@ -117,6 +117,9 @@ equivalence-placed: $(PLACED_DIR)/equivalence.json
 
 signoff-early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/eolienne_ndc.toml --early $< --out build/signoff/early -j 4
+
+ci:
+	scripts/ci.sh
 
 ci-flow:
 	$(MAKE) --no-print-directory synth place
@@ -224,3 +227,24 @@ layout-report: $(FLOW_RESULTS)/6_final.def scripts/layout_report.tcl scripts/lay
 			openroad -exit -no_init scripts/layout_report.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
 		grep -h '^layout\|^Clock\|setup skew\|latency' $$log; \
 	done
+
+# hand-off views
+# Each corner's timing model and parasitics are written in a session of its
+# own, since with several corners loaded a model takes the slow corner's
+# clock-to-output at every corner.
+.PHONY: views
+VIEWS := build/views
+
+views: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds scripts/write_views.tcl
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	for corner in $(LAYOUT_CORNERS); do \
+		VIEW_DEF=$(FLOW_RESULTS)/6_final.def VIEW_LEFS="$(FLOW_LEFS)" \
+		VIEW_MACRO_LIBS="$(filter %.lib,$(abspath $(MACRO_VIEWS)))" VIEW_SDC=constraints/func.sdc \
+		VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) \
+			openroad -exit -no_init scripts/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 \
+			|| { tail -n 5 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/eolienne_ndc.gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	ls $(VIEWS)

@@ -1,0 +1,37 @@
+#!/bin/bash
+# every check that runs on a landing; each step passes or fails as a whole
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s), see $log"
+    tail -n 15 "$log" | sed 's/^/    /'
+  fi
+}
+
+# sign-off's function checks on the RTL
+step function signoff run signoff/eolienne_ndc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+
+# own simulations
+step unit tests/unit/run.sh
+step latency tests/latency/run.sh
+
+# flow through placement, its checks, the proof and the early sign-off
+step flow make ci-flow
+step scan tests/scan/run.sh
+step four_state tools/four_state.sh rtl synth
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
