@@ -1,10 +1,14 @@
 include = "signoff/eolienne_ndc.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow/results/sky130hd/eolienne_ndc/base"
+netlist = "build/synth"
+
 [files]
-synth = "build/synth/eolienne_ndc.v"
-def = "build/flow/results/sky130hd/eolienne_ndc/base/6_final.def"
-gds = "build/flow/results/sky130hd/eolienne_ndc/base/6_final.gds"
+synth = "$netlist/eolienne_ndc.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
