@@ -47,7 +47,7 @@ FLOW_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(abspath $(MACRO_VIEWS)))
 FLOW_VIEWS := flow/write_def.tcl flow/picture.tcl flow/congestion.tcl flow/layout_picture.tcl
 FLOW_INPUTS := flow/config.mk $(filter-out $(FLOW_VIEWS),$(wildcard flow/*.tcl)) setup/dont_use.txt setup/layer_rc.tcl \
-	$(MACRO_VIEWS)
+	setup/margins.txt $(MACRO_VIEWS)
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) $(FLOW_TOOLS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -248,3 +248,68 @@ views: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds scripts/write_vie
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/eolienne_ndc.gds
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	ls $(VIEWS)
+
+# estimation table and stage margins
+# These read the layout of the last run and never rebuild it, so that a new
+# table or margin does not start the flow by itself. rc-fit refits the
+# table's factors to the kit's extraction and regenerates the table, and
+# rc-check holds a table to the specification's targets on that layout.
+# margins derives each stage's setup margin from the run's stage and
+# sign-off slack, and check-margins holds a run to the margins in force.
+.PHONY: rc-fit rc-check stage-slack margins check-margins
+
+RC_WORK := build/rcfit
+RC_DEF ?= $(FLOW_RESULTS)/6_final.def
+RC_TABLE ?= setup/layer_rc.tcl
+RC_ENV = RC_DEF=$(RC_DEF) RC_LEFS="$(FLOW_LEFS)"
+RC_RUN = openroad -exit -no_init -threads 8
+
+$(RC_WORK):
+	mkdir -p $@
+
+rc-fit: setup/layer_rc.tcl | $(RC_WORK)
+	$(RC_ENV) RC_RULES=kit RC_SPEF=$(RC_WORK)/extracted.spef $(RC_RUN) scripts/extract_rc.tcl \
+		> $(RC_WORK)/extract.log 2>&1 || { tail -n 5 $(RC_WORK)/extract.log; exit 1; }
+	$(RC_ENV) RC_TABLE=setup/layer_rc.tcl RC_SPEF=$(RC_WORK)/extracted.spef RC_FIT=setup/rc_fit.txt \
+		$(RC_RUN) scripts/fit_layer_rc.tcl > $(RC_WORK)/fit.log 2>&1 || { tail -n 5 $(RC_WORK)/fit.log; exit 1; }
+	grep '^fit_layer_rc' $(RC_WORK)/fit.log
+	$(MAKE) --no-print-directory setup/layer_rc.tcl
+
+rc-check: | $(RC_WORK)
+	$(RC_ENV) RC_RULES=kit RC_SPEF=$(RC_WORK)/extracted.spef $(RC_RUN) scripts/extract_rc.tcl \
+		> $(RC_WORK)/extract.log 2>&1 || { tail -n 5 $(RC_WORK)/extract.log; exit 1; }
+	$(RC_ENV) RC_RULES=table RC_TABLE=$(RC_TABLE) RC_SPEF=$(RC_WORK)/estimated.spef $(RC_RUN) scripts/extract_rc.tcl \
+		> $(RC_WORK)/estimate.log 2>&1 || { tail -n 5 $(RC_WORK)/estimate.log; exit 1; }
+	$(RC_ENV) RC_TABLE=$(RC_TABLE) RC_EXTRACTED=$(RC_WORK)/extracted.spef RC_ESTIMATED=$(RC_WORK)/estimated.spef \
+		RC_LIBS="$(PLACED_LIBERTY)" $(RC_RUN) scripts/check_rc.tcl > $(RC_WORK)/check.log 2>&1; status=$$?; \
+		grep -h '^check_rc\|^Error' $(RC_WORK)/check.log; exit $$status
+
+# slack by endpoint at each stage, as the flow times its own database, and at
+# sign-off, from the final layout's extraction at the slow corner
+MARGIN_WORK := build/margins
+MARGIN_STAGES := place:3_place:placement cts:4_cts:placement grt:5_1_grt:global_routing
+MARGIN_SLACK := $(foreach stage,signoff place cts grt,$(MARGIN_WORK)/slack_$(stage).txt)
+
+stage-slack:
+	mkdir -p $(MARGIN_WORK)
+	for entry in $(MARGIN_STAGES); do \
+		stage=$${entry%%:*}; rest=$${entry#*:}; base=$${rest%%:*}; estimate=$${rest#*:}; \
+		STAGE_LAYOUT=$(FLOW_RESULTS)/$$base.odb STAGE_SDC=$(FLOW_RESULTS)/$$base.sdc STAGE_LIBS="$(PLACED_LIBERTY)" \
+			STAGE_TABLE=setup/layer_rc.tcl STAGE_PARASITICS=$$estimate STAGE_OUTPUT=$(MARGIN_WORK)/slack_$$stage.txt \
+			$(FLOW_SCRIPT_RUN) scripts/stage_slack.tcl > $(MARGIN_WORK)/slack_$$stage.log 2>&1 \
+			|| { tail -n 5 $(MARGIN_WORK)/slack_$$stage.log; exit 1; }; \
+		tail -n 1 $(MARGIN_WORK)/slack_$$stage.log; \
+	done
+	RC_DEF=$(FLOW_RESULTS)/6_final.def RC_LEFS="$(FLOW_LEFS)" RC_RULES=kit RC_SPEF=$(MARGIN_WORK)/extracted.spef \
+		$(RC_RUN) scripts/extract_rc.tcl > $(MARGIN_WORK)/extract.log 2>&1 || { tail -n 5 $(MARGIN_WORK)/extract.log; exit 1; }
+	STAGE_LAYOUT=$(FLOW_RESULTS)/6_final.def STAGE_LEFS="$(FLOW_LEFS)" STAGE_SDC=constraints/func.sdc \
+		STAGE_LIBS="$(PLACED_LIBERTY)" STAGE_PARASITICS=$(MARGIN_WORK)/extracted.spef \
+		STAGE_OUTPUT=$(MARGIN_WORK)/slack_signoff.txt $(RC_RUN) scripts/stage_slack.tcl \
+		> $(MARGIN_WORK)/slack_signoff.log 2>&1 || { tail -n 5 $(MARGIN_WORK)/slack_signoff.log; exit 1; }
+	tail -n 1 $(MARGIN_WORK)/slack_signoff.log
+
+margins: stage-slack
+	tclsh scripts/derive_margins.tcl setup/margins.txt $(MARGIN_SLACK)
+
+check-margins: stage-slack
+	tclsh scripts/check_margins.tcl setup/margins.txt $(MARGIN_SLACK)

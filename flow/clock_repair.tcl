@@ -26,6 +26,8 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
+source [file join [file dirname [info script]] setup_margin.tcl]
+use_setup_margin cts
 repair_timing_helper
 detailed_placement
 check_placement -verbose

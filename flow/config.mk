@@ -21,6 +21,12 @@ export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDIT
 export DONT_USE_CELLS = $(shell grep -v '^\#' $(PROJECT_DIR)/setup/dont_use.txt)
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/setup/layer_rc.tcl
 
+# setup margins by stage
+# The hooks of the floorplan, the clock tree and global routing set each
+# repair's margin from this table; the floorplan's repair, the last before
+# placement is timed, takes the placement margin.
+export SETUP_MARGINS_FILE = $(PROJECT_DIR)/setup/margins.txt
+
 # floorplan
 export CORE_UTILIZATION = 46
 export CORE_ASPECT_RATIO = 0.5

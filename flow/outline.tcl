@@ -73,3 +73,7 @@ set ::env(CORE_AREA) [microns [list $core_left $core_bottom [expr {$core_left + 
 unset ::env(CORE_UTILIZATION)
 puts "outline: die $::env(DIE_AREA), core $::env(CORE_AREA), utilization\
   [format %.2f [expr {100.0 * $area / ($core_width * double($rows * $site_height))}]]%"
+
+# the floorplan's setup repair keeps the placement margin
+source [file join [file dirname [info script]] setup_margin.tcl]
+use_setup_margin place

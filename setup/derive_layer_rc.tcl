@@ -53,10 +53,18 @@ proc read_rules {path} {
 # wire and cut figures of the technology lef
 proc read_lef {path} {
     set found {}
-    foreach {- name body} [regexp -all -inline {LAYER (\S+)\n(.*?)END \1\n} [slurp $path]] {
-        foreach key {PITCH WIDTH RESISTANCE} {
-            if {[regexp -line "^\\s*$key\\s+(?:RPERSQ\\s+)?(\[0-9.\]+)" $body -> value]} {
-                dict set found $name $key $value
+    set layer {}
+    foreach line [split [slurp $path] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+            set layer {}
+        } elseif {$layer ne ""} {
+            foreach key {PITCH WIDTH RESISTANCE} {
+                if {![dict exists $found $layer $key]
+                    && [regexp "^\\s*$key\\s+(?:RPERSQ\\s+)?(\[0-9.\]+)" $line -> value]} {
+                    dict set found $layer $key $value
+                }
             }
         }
     }
@@ -88,6 +96,9 @@ foreach line [split [slurp $fit_table] \n] {
     if {[llength $line] != 3} { fail "unreadable line '$line' in $fit_table" }
     dict set fit [lindex $line 0] [lrange $line 1 2]
 }
+
+if {![dict exists $fit vias]} { fail "no factor for the vias in $fit_table" }
+set via_factor [lindex [dict get $fit vias] 1]
 
 set figures {}
 foreach corner {max min} {
@@ -123,7 +134,7 @@ foreach corner {max min} {
 
     foreach via $vias {
         if {![dict exists $lef $via RESISTANCE]} { fail "no resistance for $via in the $corner lef" }
-        dict set figures $corner $via [expr {[dict get $lef $via RESISTANCE] / 1000.0}]
+        dict set figures $corner $via [expr {$via_factor * [dict get $lef $via RESISTANCE] / 1000.0}]
     }
 }
 

@@ -3,31 +3,31 @@
 # (mean of the rules' OVER and OVER UNDER tables), resistance from the RESOVER table; vias: one cut; pF and kohm per um
 
 # every corner, max rules
-set_layer_rc -layer met1 -capacitance 1.9452e-04 -resistance 1.6647e-03
-set_layer_rc -layer met2 -capacitance 1.8061e-04 -resistance 1.6647e-03
-set_layer_rc -layer met3 -capacitance 2.2368e-04 -resistance 2.3224e-04
-set_layer_rc -layer met4 -capacitance 2.0298e-04 -resistance 2.3224e-04
+set_layer_rc -layer met1 -capacitance 1.6410e-04 -resistance 1.6607e-03
+set_layer_rc -layer met2 -capacitance 1.4864e-04 -resistance 1.6687e-03
+set_layer_rc -layer met3 -capacitance 1.6785e-04 -resistance 2.3689e-04
+set_layer_rc -layer met4 -capacitance 1.6778e-04 -resistance 2.4495e-04
 set_layer_rc -layer met5 -capacitance 3.0555e-04 -resistance 2.4163e-05
-set_layer_rc -via mcon -resistance 2.3000e-02
-set_layer_rc -via via -resistance 1.5000e-02
-set_layer_rc -via via2 -resistance 8.0000e-03
-set_layer_rc -via via3 -resistance 8.0000e-03
-set_layer_rc -via via4 -resistance 8.9100e-04
+set_layer_rc -via mcon -resistance 8.6733e-03
+set_layer_rc -via via -resistance 5.6565e-03
+set_layer_rc -via via2 -resistance 3.0168e-03
+set_layer_rc -via via3 -resistance 3.0168e-03
+set_layer_rc -via via4 -resistance 3.3600e-04
 set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock -layers {met3 met4}
 
 # fast corner, min rules
 if {[info exists ::env(CORNERS)] && "fast" in $::env(CORNERS)} {
-    set_layer_rc -corner fast -layer met1 -capacitance 1.4855e-04 -resistance 9.3671e-04
-    set_layer_rc -corner fast -layer met2 -capacitance 1.3238e-04 -resistance 9.3671e-04
-    set_layer_rc -corner fast -layer met3 -capacitance 1.7014e-04 -resistance 1.2699e-04
-    set_layer_rc -corner fast -layer met4 -capacitance 1.5014e-04 -resistance 1.2699e-04
+    set_layer_rc -corner fast -layer met1 -capacitance 1.2531e-04 -resistance 9.3446e-04
+    set_layer_rc -corner fast -layer met2 -capacitance 1.0895e-04 -resistance 9.3896e-04
+    set_layer_rc -corner fast -layer met3 -capacitance 1.2767e-04 -resistance 1.2953e-04
+    set_layer_rc -corner fast -layer met4 -capacitance 1.2410e-04 -resistance 1.3393e-04
     set_layer_rc -corner fast -layer met5 -capacitance 2.0551e-04 -resistance 1.4358e-05
-    set_layer_rc -corner fast -via mcon -resistance 1.6000e-03
-    set_layer_rc -corner fast -via via -resistance 2.0000e-03
-    set_layer_rc -corner fast -via via2 -resistance 5.0000e-04
-    set_layer_rc -corner fast -via via3 -resistance 5.0000e-04
-    set_layer_rc -corner fast -via via4 -resistance 1.2000e-05
+    set_layer_rc -corner fast -via mcon -resistance 6.0336e-04
+    set_layer_rc -corner fast -via via -resistance 7.5420e-04
+    set_layer_rc -corner fast -via via2 -resistance 1.8855e-04
+    set_layer_rc -corner fast -via via3 -resistance 1.8855e-04
+    set_layer_rc -corner fast -via via4 -resistance 4.5252e-06
     set_wire_rc -corner fast -signal -layers {met2 met3}
     set_wire_rc -corner fast -clock -layers {met3 met4}
 }
