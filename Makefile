@@ -1,5 +1,17 @@
 .PHONY: setup synth equivalence FORCE
 
+# content stamps
+# A stamp is rewritten only when the content of its inputs changes, so that a
+# fresh checkout over a kept build folder redoes only the stages whose inputs
+# really changed.
+STAMPS := build/stamps
+
+define content_stamp
+$(STAMPS)/$(1): $(2) FORCE
+	mkdir -p $(STAMPS)
+	sha256sum $(2) | cmp -s - $$@ || sha256sum $(2) > $$@
+endef
+
 # technology set-up
 KIT := $(PDK_ROOT)/sky130A
 MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -55,15 +67,14 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
 place: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def $(FLOW_WORK)/place.png
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/eolienne_ndc.v
-	mkdir -p $(@D)
-	cp $< $@
+$(eval $(call content_stamp,flow,$(SYNTH_DIR)/eolienne_ndc.v constraints/flow.sdc constraints/func.sdc $(FLOW_INPUTS)))
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: constraints/flow.sdc
-	mkdir -p $(@D)
-	cp $< $@
+$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc &: $(STAMPS)/flow
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_DIR)/eolienne_ndc.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc constraints/func.sdc $(FLOW_INPUTS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	$(FLOW_MAKE) floorplan
 
