@@ -8,8 +8,10 @@ empty :=
 space := $(empty) $(empty)
 
 # synthesis
-$(SYNTH_DIR)/eolienne_ndc.v: tools/synth.tcl $(SYNTH_DIR)/lanes constraints/func.sdc setup/dont_use.txt \
-		setup/layer_rc.tcl $(MACRO_VIEWS) $(SYNTH_SOURCES)
+$(eval $(call content_stamp,synth-$(LANES),tools/synth.tcl constraints/func.sdc setup/dont_use.txt setup/layer_rc.tcl \
+	$(MACRO_VIEWS) $(SYNTH_SOURCES)))
+
+$(SYNTH_DIR)/eolienne_ndc.v: $(STAMPS)/synth-$(LANES) $(SYNTH_DIR)/lanes
 	rm -rf $(SYNTH_DIR)/stages $@
 	$(SYNTHESIS) tools/synth.tcl $(LANES) $(SYNTH_DIR) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
