@@ -104,7 +104,7 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 # continuous integration
 # ci-flow builds through placement and then runs every check on the placed
 # design, so that one run shows all that fails
-.PHONY: ci ci-flow check-placed equivalence-placed signoff-early
+.PHONY: ci signoff ci-flow check-placed equivalence-placed signoff-early
 
 PLACED_LIBERTY := $(KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(abspath $(MACRO_VIEWS)))
 
@@ -131,6 +131,10 @@ signoff-early: $(FLOW_RESULTS)/3_place.def
 
 ci:
 	scripts/ci.sh
+
+# every level to GDS, the sign-off command and the own checks; outside CI
+signoff:
+	scripts/signoff.sh
 
 ci-flow:
 	$(MAKE) --no-print-directory synth place

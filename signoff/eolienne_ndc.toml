@@ -136,3 +136,14 @@ reason = "the chains are stitched after global placement, and functional use hol
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the memories' views give these pins a 0.04 ns transition limit that no cell of the library can drive; they are held to the constraints' 1.2 ns data limit instead"
+
+# outline, frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 3710.08
+max = 3710.08
+
+[[goal]]
+figure = "die_height_um"
+min = 1855.04
+max = 1855.04

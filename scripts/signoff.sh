@@ -1,0 +1,41 @@
+#!/bin/bash
+# the routed block from the build folder given, the sign-off command and every own check
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff-checks
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=build/signoff-checks/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s), see $log"
+    tail -n 15 "$log" | sed 's/^/    /'
+  fi
+}
+
+# layout to GDS and the hand-off views
+step layout make final views
+
+# the sign-off command; only SIGNOFF PASS counts
+step command bash -c 'signoff run signoff/eolienne_ndc.toml --out build/signoff/eolienne_ndc -j 10 | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"'
+
+# own checks on the routed block
+step clock_slew make clock-slew
+step layout_report make layout-report
+step rc make rc-check
+step margins make check-margins
+step scan tests/scan/run.sh
+step four_state tools/four_state.sh rtl synth
+step latency tests/latency/run.sh
+step random_start tools/random_start.sh
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
