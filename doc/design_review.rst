@@ -43,7 +43,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - A header or pixel beat waits until every memory operation of earlier
        packets is complete.
-     - ``status`` run, with back-to-back updates to one word and an update
+     - ``config`` run, with back-to-back updates to one word and an update
        followed at once by a band
    * - R4
      - With the identity curve x = 255 gave v = 1,016, which is level 2 for
@@ -59,8 +59,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Clear handshake between the two sides, ``px_ready`` and ``hd_valid``
        from registers cleared by the synchronized resets, head reset discards
        the rest of the line, minimum reset lengths in both clocks.
-     - ``core_reset``, ``head_reset`` and ``reset_sweep`` runs; random start
-       state runs
+     - ``reset_core``, ``reset_head``, ``reset_both`` and ``sweep`` runs;
+       random start state runs
    * - R6
      - Only the 0.6 ns clock transition limit was planned, while sign-off
        holds every clock pin to 150 ps at the typical corner.
@@ -68,8 +68,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - The tree is built to 150 ps at typical, with limited fanout behind
        each gate. The project's clock slew script checks 0.6 ns at every
        corner.
-     - Sign-off clocks check and the clock slew script on the routed block
-       (first full pass)
+     - Sign-off clocks check and ``make clock-slew`` on the routed block
    * - R7
      - With split and gain registers in the west and the window in the east,
        stage 8 needed 11.2 to 13.3 ns at ss against about 11.0.
@@ -84,8 +83,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - The die extends at least 15 um beyond each macro's outer face, free of
        rings.
-     - Floorplan check; sign-off routing and structure checks (first full
-       pass)
+     - Floorplan check; sign-off routing and structure checks
    * - R9
      - ``px_ready`` had no output budget and the scan ports had none in
        ``shift``.
@@ -99,7 +97,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - The last beat keeps its slot and skips only the wait, with the next
        beat's columns masked.
-     - ``edges`` run, lines ending with failed nozzles, back-to-back lines
+     - ``nozzles`` run, lines ending with failed nozzles, back-to-back lines
    * - R11
      - The macros have typical views only, and the sign-off derate of 10% may
        understate their access at ss.
@@ -115,7 +113,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - After a core reset the ingress drops every beat up to and including
        the first ``px_last``. A source that restarts with the block sends a
        one-beat Null packet first.
-     - ``core_reset`` run
+     - ``reset_core`` run
    * - S2
      - A core reset alone cleared the head side of the FIFO, so the head drive
        got part of a line followed by the next line.
@@ -123,7 +121,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Each FIFO entry carries the number of head words left in its line. On
        a core reset the head side completes the open line with level-0 words
        and ``hd_last``.
-     - ``core_reset`` run, checking whole lines at the head drive
+     - ``reset_core`` run, checking whole lines at the head drive, also with
+       whole lines waiting in the FIFO
    * - S3
      - The write pointer cleared asynchronously could reach the head side
        before its clear did, so a stale word was sent.
@@ -131,7 +130,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Pointers are never cleared by an asynchronous reset. A request and
        acknowledge handshake clears the head side first, then the write
        pointer, and both sides wait for its end.
-     - ``reset_sweep`` run, reset asserted at every offset of a transfer
+     - ``sweep`` run, reset asserted at every offset of a transfer
    * - S4
      - An asynchronous reset could change a memory's address during a write
        and overwrite another word.
@@ -140,7 +139,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
        asynchronous reset. Write requests clear on a synchronous copy of the
        core reset, so a registered write completes. Memory contents are kept
        over a reset.
-     - ``core_reset`` run, reset between edges during a status write
+     - ``reset_core`` run, reset between edges at 27 offsets during a status
+       write
    * - S5
      - Sign-off derates the macros by 10% at every corner, while the read
        budget assumes 2.2 times the typical access at ss.

@@ -279,6 +279,9 @@ starting utilization of 46%, which gives 6,354,000 um2.
    * - Tile memory origin
      - (2,552.08, 728.00), R0
 
+These figures, LANES = 8 and the starting utilization of 46% are frozen
+with the RTL, and the sign-off configuration holds the die to them as goals.
+
 .. list-table::
    :header-rows: 1
 

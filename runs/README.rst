@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is a run that decided something. Setup slack (WNS, TNS) is at the
+slow corner (ss, 100 C, 1.60 V) and hold at the fast corner, in ns, with the
+constraints' uncertainty and derates. Area is the standard-cell area in um2,
+macros excluded. Each run has a record in this folder.
+``signoff.csv`` holds the figures of the last recorded sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r01
+     - before b8ed7dc
+     - Synthesis, LANES = 8 and 4
+     - +0.012 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 171,826 and 158,531
+     - ``r01_lane_count.rst``
+   * - r02
+     - before b8ed7dc, and b8ed7dc
+     - Latency bench, LANES = 8 and 4
+     - not a layout run
+     -
+     -
+     -
+     -
+     -
+     - ``r02_latency_four_lanes.rst``
+   * - r03
+     - b8ed7dc
+     - Detailed placement
+     - +0.742
+     - 0
+     - not run
+     - not run
+     - not run
+     - 171,224 (synthesis)
+     - ``r03_first_placement.rst``
+   * - r04
+     - 0a5e697
+     - Sign-off, all checks
+     - +0.927
+     - 0
+     - +0.129
+     - 1 edge, 1 track
+     - 0
+     - 238,605
+     - ``r04_clock_tree_and_route.rst``
+   * - r05
+     - 3ddc3d9
+     - Sign-off, all checks, recorded
+     - +1.355
+     - 0
+     - +0.120
+     - 2 edges, 2 tracks
+     - 0
+     - 238,689
+     - ``r05_fitted_table_and_margins.rst``
