@@ -256,8 +256,8 @@ Floorplan
 ---------
 
 The outline is twice as wide as it is tall. Its core area is the macros'
-2,751,559 um2 plus the synthesized cell area of 171,224 um2, divided by the
-starting utilization of 46%, which gives 6,354,000 um2.
+2,751,559 um2 plus the synthesized cell area, divided by the starting
+utilization of 46%. With the frozen RTL's netlist this gives 6,351,000 um2.
 
 .. list-table::
    :header-rows: 1
@@ -267,20 +267,21 @@ starting utilization of 46%, which gives 6,354,000 um2.
    * - Die
      - 3,710.08 x 1,855.04
    * - Core
-     - (79.58, 32.64) to (3,630.32, 1,822.40)
+     - (80.50, 32.64) to (3,628.94, 1,822.40)
    * - Die margin beyond the core
-     - 79.6 west and east, 32.6 north and south
+     - 80.5 west, 81.1 east, 32.6 north and south
    * - Curve memory columns (x of lanes 0 to 3, and 4 to 7)
      - 328.44, 1,071.54, 1,954.64, 2,697.74
    * - Gaps in each row
      - 60, 200 (bus channel, x 1,754.64 to 1,954.64) and 60
    * - Status memory origin
-     - (575.46, 715.86), R0
+     - (575.92, 715.86), R0
    * - Tile memory origin
-     - (2,552.08, 728.00), R0
+     - (2,551.62, 728.00), R0
 
-These figures, LANES = 8 and the starting utilization of 46% are frozen
-with the RTL, and the sign-off configuration holds the die to them as goals.
+These figures, from the layout of run r05, LANES = 8 and the starting
+utilization of 46% are frozen with the RTL, and the sign-off configuration
+holds the die to them as goals.
 
 .. list-table::
    :header-rows: 1
