@@ -5,7 +5,8 @@ Each row is a run that decided something. Setup slack (WNS, TNS) is at the
 slow corner (ss, 100 C, 1.60 V) and hold at the fast corner, in ns, with the
 constraints' uncertainty and derates. Area is the standard-cell area in um2,
 macros excluded. Each run has a record in this folder.
-``signoff.csv`` holds the figures of the last recorded sign-off run.
+``signoff.csv`` holds the figures of the last recorded sign-off run, and
+``r05_signoff.txt`` the verdict lines of that run.
 
 .. list-table::
    :header-rows: 1
