@@ -22,7 +22,7 @@ step() {
 }
 
 # layout to GDS and the hand-off views
-step layout make final views
+step layout make place final views
 
 # the sign-off command; only SIGNOFF PASS counts
 step command bash -c 'signoff run signoff/eolienne_ndc.toml --out build/signoff/eolienne_ndc -j 10 | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"'
