@@ -225,9 +225,10 @@ full, in eight chains of mux-D scan flip-flops, swapped in after the
 floorplan and stitched by location after global placement. No chain joins
 ``clk`` and ``hclk`` flip-flops, since the cell list has no lock-up latch.
 ``scan_mode`` bypasses the reset synchronizers and ``scan_en`` opens every
-clock gate. Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind
+clock gate. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind
 ``ndc_clock_gate``, on the lane and window stages, the configuration registers
-and each FIFO entry.
+and each FIFO entry. The RTL names the drive-4 cell, and the clock tree step
+resizes the gates to balance the tree (55 of the 70 in run r05).
 
 Port budgets
 ------------
@@ -311,6 +312,12 @@ channel between lanes 1 and 2 and between lanes 5 and 6, with the first stage
 at the channel's north mouth in the spine and the second at its south mouth.
 Signals route on met1 to met4, and the grid uses met4 and met5, with met5
 straps across the macros joining their met4 supply pins.
+
+The placer decides where each unit's logic goes within the spine, with no
+region of its own. In run r05 the window, the lanes' interpolators and the
+FIFO gather in the middle of the spine, around the bus channel, and only the
+read registers are moved against their macros' data pins by the clock tree
+step.
 
 Static IR drop
 --------------
