@@ -252,6 +252,11 @@ Port budgets
      - 8.0 ns of 20
    * - Scan ports in ``shift``
      - 10 ns of 50
+   * - Functional ports in ``shift``
+     - 10 ns of 50, as the scan ports
+   * - Scan ports in ``func``
+     - A fifth of the period of the chain's clock (2.424 ns on ``clk``, 4 ns
+       on ``hclk``), the same share as in ``shift``
 
 Floorplan
 ---------
