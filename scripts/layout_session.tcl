@@ -39,6 +39,8 @@ read_def [readable [required LAYOUT_DEF]]
 # parasitics from the kit's rules for this corner
 set spef [required LAYOUT_SPEF]
 file mkdir [file dirname $spef]
+source [file join [file dirname [info script]] kit_cuts.tcl]
+use_kit_cut_resistance $kit
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file [readable $kit/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre]
 write_spef $spef

@@ -39,6 +39,8 @@ foreach liberty [required VIEW_MACRO_LIBS] {
 read_def [readable [required VIEW_DEF]]
 
 # parasitics
+source [file join [file dirname [info script]] kit_cuts.tcl]
+use_kit_cut_resistance $kit
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file [readable $kit/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre]
 write_spef $out/eolienne_ndc.$corner.spef
