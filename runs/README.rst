@@ -71,3 +71,13 @@ macros excluded. Each run has a record in this folder.
      - 0
      - 238,689
      - ``r05_fitted_table_and_margins.rst``
+   * - r06
+     - scratch copy of 18150e8
+     - Routed, own clock slew check
+     - not read
+     - 0
+     - not read
+     - 3 edges, 3 tracks
+     - not read
+     - not read
+     - ``r06_memory_branch_position.rst``
