@@ -7,6 +7,9 @@ constraints' uncertainty and derates. Area is the standard-cell area in um2,
 macros excluded. Each run has a record in this folder.
 ``signoff.csv`` holds the figures of the last recorded sign-off run, and
 ``r05_signoff.txt`` the verdict lines of that run.
+``r05_place.png`` is the placement of run r05 as ``make place`` draws it
+(``flow/picture.tcl``), with the memories, the soft blockages over the
+channels and the waveform stages' regions at the bus channel's mouths.
 
 .. list-table::
    :header-rows: 1
