@@ -426,3 +426,22 @@ margins: stage-slack
 check-margins: stage-slack
 	tclsh scripts/check_margins.tcl setup/margins.txt $(MARGIN_SLACK)
 
+
+# release 1.1
+# rtl/, model/ and tb/ stay at release 1.0; the head mask is a set of patches
+# applied to a copy, from which the ECO's synthesis and bench run
+.PHONY: eco-sources
+ECO := build/eco
+ECO_SOURCES := $(ECO)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+
+eco-sources: $(ECO_SOURCES)/applied
+
+$(eval $(call content_stamp,eco-sources,$(ECO_PATCHES) $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv tb/models/*.v))))
+
+$(ECO_SOURCES)/applied: $(STAMPS)/eco-sources
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl model tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	sha256sum $(ECO_PATCHES) > $@
