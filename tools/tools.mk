@@ -106,3 +106,14 @@ FLOW_SCRIPT_RUN = $(PLACE_AND_ROUTE) -exit -no_init -threads 8
 # library's clock slew limit unless given one: 0.2 ns at the slow corner
 # kept the clock pins under 125 ps at the typical corner.
 FLOW_TOOLS += 'CTS_TOOL_ARGS=-max_slew 0.2 -max_skew 0.15 -useful_skew 0'
+
+# synthesis of release 1.1, from the patched copy of the RTL
+$(eval $(call content_stamp,eco-synth,tools/synth.tcl constraints/func.sdc setup/dont_use.txt setup/layer_rc_kit.tcl \
+	$(MACRO_VIEWS) $(ECO_SOURCES)/applied))
+
+$(ECO_SYNTH)/eolienne_ndc.v: $(STAMPS)/eco-synth
+	rm -rf $(ECO_SYNTH)
+	mkdir -p $(ECO_SYNTH)
+	$(SYNTHESIS) tools/synth.tcl $(LANES) $(ECO_SYNTH) $$(ls $(ECO_SOURCES)/rtl/*.v | LC_ALL=C sort) \
+		> $(ECO_SYNTH)/synth.log 2>&1 || { tail -n 20 $(ECO_SYNTH)/synth.log; exit 1; }
+	grep -h '\[FLOW-040\]' $(ECO_SYNTH)/synth.log
