@@ -46,6 +46,11 @@ $(SYNTH_DIR)/lanes: FORCE
 	mkdir -p $(@D)
 	echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
 
+# release 1.1 sources and synthesis, defined ahead of the synthesis rules
+ECO := build/eco
+ECO_SOURCES := $(ECO)/src
+ECO_SYNTH := $(ECO)/synth
+
 include tools/tools.mk
 
 # floorplan and placement
@@ -431,8 +436,6 @@ check-margins: stage-slack
 # rtl/, model/ and tb/ stay at release 1.0; the head mask is a set of patches
 # applied to a copy, from which the ECO's synthesis and bench run
 .PHONY: eco-sources
-ECO := build/eco
-ECO_SOURCES := $(ECO)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 
 eco-sources: $(ECO_SOURCES)/applied
@@ -445,3 +448,77 @@ $(ECO_SOURCES)/applied: $(STAMPS)/eco-sources
 	cp -r rtl model tb $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	sha256sum $(ECO_PATCHES) > $@
+
+# ECO stage on the released routed block
+# The plan compares the released and the patched synthesis by simulation of
+# every register's next state. The edit makes the change on the released
+# database, the router works in a scratch session with every other net held,
+# and a round is repeated with a diode wherever the router's antenna check
+# asks for one. The flow's fill and final report then finish the layout.
+.PHONY: eco eco-plan eco-edit eco-layout
+ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/eolienne_ndc/eco
+ECO_REPORTS := $(FLOW_WORK)/reports/sky130hd/eolienne_ndc/eco
+ECO_LIBERTY := $(KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(filter %.lib,$(MACRO_VIEWS))
+ECO_ROUNDS := 4
+ECO_EDIT_ENV = ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_PLAN=$(ECO)/plan.tcl ECO_DIODES=$(ECO)/route/diodes.txt \
+	ECO_REPORT=$(ECO)/edit/edit.rpt ECO_CHAINS=$(ECO)/edit/scan_chains.rpt ECO_NETS=$(ECO)/edit/nets.txt \
+	ECO_OUT_DB=$(ECO)/edit/edit.odb ECO_OUT_DEF=$(ECO)/edit/edit.def DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	ECO_LIBS="$(PLACED_LIBERTY)" ECO_SDC=$(FLOW_RESULTS)/5_route.sdc ECO_LAYER_RC=setup/layer_rc.tcl
+ECO_ROUTE_ENV = ECO_LEFS="$(FLOW_LEFS)" ECO_DEF=$(ECO)/edit/edit.def ECO_NETS=$(ECO)/edit/nets.txt \
+	ECO_GUIDES=$(ECO)/route/route.guide ECO_CONGESTION=$(ECO)/route/congestion.rpt ECO_DRC=$(ECO)/route/drc.rpt \
+	ECO_ANTENNAS=$(ECO)/route/antennas.rpt ECO_DIODES=$(ECO)/route/diodes.txt ECO_ROUTED=$(ECO)/route/routed.def
+DONT_USE_CELLS = $(shell grep -v '^\#' setup/dont_use.txt)
+
+eco: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
+
+eco-plan: $(ECO)/plan.tcl
+
+eco-edit: $(ECO)/route/spliced.def
+
+eco-layout: $(ECO_RESULTS)/6_final.def
+
+$(eval $(call content_stamp,eco-plan,$(SYNTH_DIR)/eolienne_ndc.v $(ECO_SYNTH)/eolienne_ndc.v eco/cone_diff.py))
+
+$(ECO)/plan.tcl: $(STAMPS)/eco-plan
+	python3 eco/cone_diff.py $(SYNTH_DIR)/eolienne_ndc.v $(ECO_SYNTH)/eolienne_ndc.v $(ECO)/plan $(ECO_LIBERTY) \
+		> $(ECO)/plan.log || { cat $(ECO)/plan.log; exit 1; }
+	cat $(ECO)/plan.log
+
+$(eval $(call content_stamp,eco-edit,$(ECO)/plan.tcl $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.sdc \
+	eco/edit.tcl eco/route.tcl eco/splice_def.py setup/dont_use.txt setup/layer_rc.tcl $(MACRO_VIEWS)))
+
+# each round starts again from the released database, with the diodes of
+# the rounds before
+$(ECO)/route/spliced.def: $(STAMPS)/eco-edit
+	rm -rf $(ECO)/edit $(ECO)/route
+	mkdir -p $(ECO)/edit $(ECO)/route
+	: > $(ECO)/route/diodes.txt
+	clean=0; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		$(ECO_EDIT_ENV) $(FLOW_SCRIPT_RUN) eco/edit.tcl > $(ECO)/edit/edit_$$round.log 2>&1 \
+			|| { tail -n 5 $(ECO)/edit/edit_$$round.log; exit 1; }; \
+		grep -h '^eco:' $(ECO)/edit/edit_$$round.log; \
+		$(ECO_ROUTE_ENV) ECO_ROUND=$$round $(FLOW_SCRIPT_RUN) eco/route.tcl > $(ECO)/route/route_$$round.log 2>&1 \
+			|| { tail -n 5 $(ECO)/route/route_$$round.log; exit 1; }; \
+		grep -h '^eco_route:' $(ECO)/route/route_$$round.log; \
+		if grep -q '^eco_route: clean' $(ECO)/route/route_$$round.log; then clean=1; break; fi; \
+	done; \
+	test $$clean -eq 1 || { echo "eco: antenna or routing faults left after $(ECO_ROUNDS) rounds"; exit 1; }
+	python3 eco/splice_def.py $(ECO)/edit/edit.def $(ECO)/route/routed.def $(ECO)/edit/nets.txt $@.part
+	mv $@.part $@
+
+$(ECO_RESULTS)/6_final.def: $(ECO)/route/spliced.def eco/write_layout.tcl
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	ECO_LEFS="$(FLOW_LEFS)" ECO_DEF=$< ECO_OUT=$(ECO_RESULTS)/5_route.odb $(FLOW_SCRIPT_RUN) eco/write_layout.tcl \
+		> $(ECO)/write_layout.log 2>&1 || { tail -n 5 $(ECO)/write_layout.log; exit 1; }
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(ECO)/finish.log 2>&1 \
+		|| { tail -n 20 $(ECO)/finish.log; exit 1; }
+
+$(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_final.def $(FLOW_LAYERS)
+	$(FLOW_MAKE) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(FLOW_LAYERS) do-klayout_tech do-klayout do-gds-merged
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_merged.gds flow/pin_shapes.py
+	klayout -b -r flow/pin_shapes.py -rd input=$< -rd output=$(@:.gds=.part.gds)
+	mv $(@:.gds=.part.gds) $@

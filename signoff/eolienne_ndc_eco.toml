@@ -1,3 +1,180 @@
 include = "signoff/eolienne_ndc.limits.toml"
 name = "eolienne_ndc_eco"
 design = "design_eco.json"
+
+# release 1.1: the head mask as an ECO on the routed block of release 1.0
+[vars]
+layout = "build/flow/results/sky130hd/eolienne_ndc/eco"
+netlist = "build/eco/synth"
+released = "build/flow/results/sky130hd/eolienne_ndc/base"
+
+[files]
+synth = "$netlist/eolienne_ndc.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[power]
+workload = "test=workload"
+
+# port budgets in shift
+# the tester drives and samples every functional port at the scan ports'
+# budget of 10 ns of the 50 ns shift period
+[[timing.port]]
+name = "px_*"
+modes = ["shift"]
+input_ns = [0.5, 10.0]
+output_ns = [0.0, 10.0]
+
+# waveform bus inputs, on the tester like the scan inputs
+[[timing.port]]
+name = "wf_in*"
+modes = ["shift"]
+input_ns = [0.5, 10.0]
+
+# waveform bus outputs, sampled like the scan outputs
+[[timing.port]]
+name = "wf_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# status outputs, sampled like the scan outputs
+[[timing.port]]
+name = "st_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# head drive, on hclk at the same 10 ns of 50
+[[timing.port]]
+name = "hd_*"
+modes = ["shift"]
+input_ns = [0.5, 10.0]
+output_ns = [0.0, 10.0]
+
+# scan ports in functional use
+# they keep shift's share of the period, a fifth of clk (2.424 ns); the chain
+# on hclk gets a fifth of hclk in the SDC, which exceeds this budget
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.5, 2.424]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.424]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray"]
+reason = "write pointer in Gray code, one bit changes per word, taken into hclk by two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray"]
+reason = "read pointer in Gray code, one bit changes per word, taken into clk by two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.request"]
+reason = "clear request, a level held until the acknowledge is seen, taken into hclk by two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.acknowledge"]
+reason = "clear acknowledge, a level held until the request falls, taken into clk by two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_head.stage2"]
+reason = "the synchronized head reset, seen in clk by two stages so that a head reset alone starts the clear handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.head_inside"]
+reason = "head line flag, a level that rises and falls once per line, taken into clk by two stages for st_head_line"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.gen_word*.low_levels", "u_fifo.gen_word*.high_levels", "u_fifo.gen_word*.words_left"]
+reason = "FIFO words, written before the write pointer moves past them and loaded into the head word register only when the synchronized write pointer shows them"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hrst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through a two-stage reset synchronizer in their own domain"
+
+# shift holds scan_en high, so its paths are the chains alone and no crossing
+# is searched in it; there scan_mode bypasses the reset synchronizers and the
+# tester holds both resets released, so an entry for shift would match nothing
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and functional use holds scan_en low"
+
+# memory pins
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the memories' views give these pins a 0.04 ns transition limit that no cell of the library can drive; they are held to the constraints' 1.2 ns data limit instead"
+
+# what the ECO keeps of the released layout
+# Logic changes, so it is not kept. The ECO takes the fill cells under its
+# new cells and sweeps the gates that the new logic leaves without a load.
+[frozen]
+start = "$released/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the head mask is a functional ECO on the released routed block, which moves no cell and leaves the clock tree as built"
+
+# the ECO's own bounds, from the change's estimate
+# The plan holds 66 cells (63 gates in the changed registers' cones, two
+# registers and a clock gate); with up to 10 repair buffers and 10 diodes
+# that is 86 cells, and each takes fill cells whose leftover width is filled
+# again, about two fill cells for each cell placed.
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the plan's 67 new nets, its 54 leaves and the scan chain's hop that gain a
+# load, the three changed registers' old inputs and up to 40 nets of swept
+# gates that lose one, and up to 20 nets split by repair buffers
+[[goal]]
+figure = "nets_rerouted"
+max = 190
+
+# outline, frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 3710.08
+max = 3710.08
+
+[[goal]]
+figure = "die_height_um"
+min = 1855.04
+max = 1855.04

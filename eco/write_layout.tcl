@@ -1,0 +1,6 @@
+# the spliced layout as the flow's routed database
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_DEF)
+write_db $::env(ECO_OUT)
