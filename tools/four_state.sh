@@ -1,9 +1,10 @@
 #!/bin/bash
 # outputs after both resets, from an all-unknown start, in the simulator's four-state mode
 # usage: tools/four_state.sh [rtl] [synth] [placed] [unreset], by default rtl and synth
+# DESIGN_JSON, FOUR_STATE_NETLIST and FOUR_STATE_BUILD name another design, netlist and folder
 set -u
 cd "$(dirname "$0")/.."
-build=build/four_state
+build=${FOUR_STATE_BUILD:-build/four_state}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 designs=${*:-rtl synth}
 mkdir -p "$build"
@@ -24,7 +25,7 @@ fi
 # the clock gate cell's model, taken from the kit at run time
 sed -n '/^`ifndef SKY130_FD_SC_HD__SDLCLKP_4_V/,/^`endif  \/\/ SKY130_FD_SC_HD__SDLCLKP_4_V/p' \
   "$cells/sky130_fd_sc_hd.v" > "$build/clock_gate_cell.v"
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('${DESIGN_JSON:-design.json}'))['files']))")
 
 for design in $designs; do
   options=
@@ -43,7 +44,7 @@ for design in $designs; do
       sources="$build/clock_gate_cell.v $(for file in $rtl; do echo "$build/unreset/$(basename "$file")"; done)" ;;
     synth|placed)
       # placed is the scan-stitched netlist that tests/scan/run.sh writes
-      netlist=build/synth/eolienne_ndc.v
+      netlist=${FOUR_STATE_NETLIST:-build/synth/eolienne_ndc.v}
       [ "$design" = placed ] && netlist=build/scan/eolienne_ndc_scan.v
       if [ ! -r "$netlist" ]; then
         echo "FAIL $design: $netlist not found" | tee -a "$log"

@@ -108,10 +108,12 @@ FLOW_SCRIPT_RUN = $(PLACE_AND_ROUTE) -exit -no_init -threads 8
 FLOW_TOOLS += 'CTS_TOOL_ARGS=-max_slew 0.2 -max_skew 0.15 -useful_skew 0'
 
 # synthesis of release 1.1, from the patched copy of the RTL
+# Only the RTL and its patch decide it, so a change to the model or bench
+# patches leaves it alone.
 $(eval $(call content_stamp,eco-synth,tools/synth.tcl constraints/func.sdc setup/dont_use.txt setup/layer_rc_kit.tcl \
-	$(MACRO_VIEWS) $(ECO_SOURCES)/applied))
+	$(MACRO_VIEWS) $(SYNTH_SOURCES) eco/rtl.patch))
 
-$(ECO_SYNTH)/eolienne_ndc.v: $(STAMPS)/eco-synth
+$(ECO_SYNTH)/eolienne_ndc.v: $(STAMPS)/eco-synth | $(ECO_SOURCES)/applied
 	rm -rf $(ECO_SYNTH)
 	mkdir -p $(ECO_SYNTH)
 	$(SYNTHESIS) tools/synth.tcl $(LANES) $(ECO_SYNTH) $$(ls $(ECO_SOURCES)/rtl/*.v | LC_ALL=C sort) \
