@@ -293,9 +293,19 @@ Registers
      - 0
      - Write 1 to clear ``st_err_frame`` ``[0]``, ``st_err_type`` ``[1]``,
        ``st_err_range`` ``[2]`` and ``st_err_head`` ``[3]``
+   * - 0x11
+     - ``HEAD_MASK``
+     - ``[1:0]``
+     - 0
+     - Bit h set gives level 0 at every column of head h (see Head mask)
 
 A write of ``LINE_BEATS`` with a value that is odd, under 2 or over 512, and a
 write to any other address, changes nothing and sets ``st_err_range``.
+A write loads only the register at its address, so a write of ``HEAD_MASK``
+leaves every other register as it is, and a write of any other register leaves
+``HEAD_MASK`` as it is. Release 1.0 has no ``HEAD_MASK``. There a write of
+0x11 is a write to an unknown address, which changes nothing and sets
+``st_err_range``.
 ``st_err_range`` is set by a memory word that is received for an address past
 the end of its memory or for memory code 10 to 15. Words that never arrive
 set nothing. Bits
@@ -320,11 +330,12 @@ status word s(c):
      - v = u + (u >> 8), from 0 to 1,023
    * - Neighbour sum
      - S = sum over d in {-2, -1, +1, +2} of v(c+d) w(c+d, -d), taken only
-       where column c+d lies in the line and is failed
+       where column c+d lies in the line, is failed and is not in a masked
+       head
    * - Window output
      - y = 0 if c is failed, else min(1023, v(c) + ((GAIN x S) >> 10))
    * - Level
-     - L = (3y + 4T + 3) >> 10
+     - L = 0 if c is in a masked head, else (3y + 4T + 3) >> 10
 
 Here w(n, e) is the weight of failed column n toward its neighbour at offset e,
 taken from ``SPLITk`` with k = status bits 3 to 1 of column n. T is the
@@ -333,6 +344,38 @@ line when 0 <= c < 8 x ``LINE_BEATS``.
 
 A blank beat (see Framing) gives v = 0 for its eight columns and level 0 at
 its eight columns, whatever the memories hold.
+
+Head mask
+~~~~~~~~~
+
+Head 0 drives columns 0 to 2,047 and head 1 columns 2,048 to 4,095, so head 1
+holds beat 256 of a line and every beat after it. Column c is in a masked head
+when bit c >> 11 of ``HEAD_MASK`` is set. With ``LINE_BEATS`` of 256 or less,
+head 1 has no column in the line and bit 1 has no effect.
+
+A masked column sends level 0, which fires no drop. The line keeps its length,
+and every word of it is sent with ``hd_last`` where it would be without the
+mask. The curve and the dither are computed as for any column.
+
+In the neighbour sum the columns of a masked head count as outside the line,
+as at the line's ends, so no ink crosses the boundary between columns 2,047
+and 2,048 into or out of a masked head. With head 1 masked, a failed column
+2,048 or 2,049 adds nothing to columns 2,046 and 2,047, so head 0 fires no
+drop for a column that head 1 does not print. The ink of failed columns
+2,046 and 2,047 toward +1 and +2 is lost where it would fall on head 1, and is
+neither counted there nor moved to the columns of head 0. Masking head 0 acts
+the same way in the other direction.
+
+A write of ``HEAD_MASK`` obeys the ordering rule of every register write
+(see Ordering), so a mask written between two Lines packets applies to every
+column of the later packet and to none of the earlier one. ``rst_n`` clears
+the mask, and ``hrst_n`` leaves it as it is. Because the block drops every beat
+up to the first ``px_last`` after ``rst_n`` is released, a mask write that a
+restarted source sends must follow its Null packet.
+
+Release 1.0 has no head mask. Every column of both heads is printed, and the
+neighbour sum reaches across the head boundary as it does between any two
+columns.
 
 Head drive
 ----------
@@ -470,7 +513,8 @@ own clock. Both clocks run while either reset is asserted.
        that follow the reset. Lines in the FIFO whose first word was not
        offered by then are lost.
    * - ``hrst_n`` low
-     - ``hd_valid`` falls, and the head FIFO is cleared on both sides. The
+     - ``hd_valid`` falls, and the head FIFO is cleared on both sides.
+       Registers and memory contents are kept. The
        core takes no pixel beat while the clear is under way, discards every
        beat in flight and, once the clear is over, drops the rest of the
        current line from the stream. ``st_err_head`` is set by every

@@ -132,6 +132,98 @@ that shows them:
        during it, and the clear flushes the beat held in the window, so the
        pipeline is empty before the clear ends.
 
+Head mask
+---------
+
+Release 1.1 adds ``HEAD_MASK``. Its RTL, model and bench are the release 1.0
+files with the patches in ``eco/`` applied by ``make eco-sources``, and
+``signoff/eolienne_ndc_eco.toml`` runs them. The model gains the register,
+level 0 at masked columns and the neighbour-sum rule at the head boundary.
+Its own test adds 29 hand-worked cases on a 258-beat line with failed columns
+2,047 and 2,048, unmasked, with each head masked and with both (110 cases in
+all).
+
+The bench gains the run ``mask``, in which every head word is compared with
+the model as in the other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Content
+   * - Mask values
+     - Values 0 to 3, then values with bits above ``[1:0]`` set, each before
+       a 4,096-column line of random contone with 5% failed nozzles, and
+       ``st_err_range`` checked low after them
+   * - Ordering
+     - Mask writes between Lines packets with ``hd_ready`` high 40% of the
+       time, so that the earlier lines are still in the head FIFO
+   * - Own register
+     - Mask values that would change ``LINE_BEATS``, ``GAIN``, a split
+       register or the error flags if they loaded there, then ``GAIN``,
+       ``SPLIT2``, ``LINE_BEATS`` and ``ERR_CLEAR`` written after the mask
+       with ones in bits ``[1:0]``
+   * - Head boundary
+     - Failed columns 2,047 and 2,048, 2,046 and 2,049, 2,046 and 2,047,
+       2,048 and 2,049, 2,047 alone and 2,048 alone, with every split weight
+       above zero, each unmasked and with each head masked. Identity curves,
+       contone 80 and zero thresholds keep every column at level 0 unless
+       ink reaches it. Lines of 258 and 256 beats follow.
+   * - Resets
+     - A mask written in the first packet after the Null packet that follows
+       ``rst_n``, then ``rst_n`` without a new mask, a mask write that ends
+       the packet dropped at resynchronization, the mask kept over
+       ``hrst_n``, and a mask written after ``hrst_n``
+
+Sign-off allows twelve runs, so in release 1.1 ``reset_head`` and
+``reset_both`` share one run (``+test=reset_head,reset_both``). A run that
+names several tests starts each of them with both resets. The framing test
+writes the unknown address 0x12 in place of 0x11.
+
+The run ``mask`` was also made against the release 1.0 RTL, with the release
+1.1 model and bench, and fails there with 54 errors (run record
+``runs/eco_mask_test_release_rtl.txt``). Masked heads are printed, every
+write of 0x11 sets ``st_err_range``, and ink crosses the head boundary.
+With a model that masks the levels but leaves the neighbour sum as in release
+1.0, the run fails on 16 lines of the boundary and reset parts against the
+release 1.1 RTL, so those parts depend on the boundary rule.
+
+At commit 56dc828 with the release 1.1 patches applied, ``signoff run
+signoff/eolienne_ndc_eco.toml --only lock,design,bench,coverage,mutants``
+gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1
+   * - Bench
+     - 12 runs pass in 3.5 s of simulation, of which 0.69 s for ``mask``
+       (520 us of simulated time)
+   * - Lines
+     - 100% (416 of 416)
+   * - Branches
+     - 99.4% (170 of 171), the same ``else`` of the FIFO clear as above
+   * - Mutants, all modules
+     - 27 of 30 caught
+   * - Mutants, control logic
+     - 15 of 20 caught, one proved equivalent
+
+The four survivors of the release 1.0 table above survive again. The other
+four are the mutants that the release 1.0 run sets aside by the command's
+rule for memory pins and unused reads: the read flag of three curve memory
+wrappers (stuck at 1, or blind to the write enable) and the second valid
+stage of lane 3 stuck at 1. The release 1.1 configuration does not yet
+hold ``scan_en`` low for the analysis, as the release 1.0 configuration does,
+and with that entry added the four are set aside and redrawn there too,
+giving 28 of 30 and 18 of 20 as in release 1.0. No
+mutant of the main draw falls in the mask logic. Of two further draws, the
+one with ``--seed 2`` places a mutant on the mask term of the window's head
+end (``|head_mask`` stuck at 0), which the run ``mask`` catches. The draw
+with ``--seed 3`` leaves five survivors outside the mask logic (two enables,
+the core reset synchronizer, the drain condition of the ingress and a clock
+gate's test pin) and misses the bar for all modules (25 of 30).
+
 Not verified
 ------------
 

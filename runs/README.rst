@@ -7,7 +7,9 @@ constraints' uncertainty and derates. Area is the standard-cell area in um2,
 macros excluded. Each run has a record in this folder. ``signoff.csv`` holds
 the figures of the last recorded sign-off run (r20), ``r20_signoff.txt`` the
 verdict lines of the ``make signoff`` that released r20, and
-``r05_signoff.txt`` those of r05. Runs r07 and r08 were timed only by the flow's
+``r05_signoff.txt`` those of r05.
+``eco_mask_test_release_rtl.txt`` holds the release 1.1 bench run ``mask``
+made against the release 1.0 RTL. Runs r07 and r08 were timed only by the flow's
 final report, marked (flow), and the DRC figure of r07 to r09 is the
 router's. ``r05_place.png`` is the placement of run r05 as ``make place``
 draws it (``flow/picture.tcl``), with the memories, the soft blockages over
