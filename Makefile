@@ -223,10 +223,11 @@ doc/layout.png: $(FLOW_RESULTS)/5_route.def flow/layout_picture.tcl
 LAYOUT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 LAYOUT_MODES := func shift
 LAYOUT_CHECKS := $(FLOW_WORK)/checks
-LAYOUT_ENV = LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_LEFS="$(FLOW_LEFS)" \
+LAYOUT_RESULTS := $(FLOW_RESULTS)
+LAYOUT_ENV = LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_LEFS="$(FLOW_LEFS)" \
 	LAYOUT_MACRO_LIBS="$(filter %.lib,$(abspath $(MACRO_VIEWS)))"
 
-clock-slew: $(FLOW_RESULTS)/6_final.def scripts/clock_slew.tcl scripts/layout_session.tcl
+clock-slew: $(LAYOUT_RESULTS)/6_final.def scripts/clock_slew.tcl scripts/layout_session.tcl
 	mkdir -p $(LAYOUT_CHECKS)
 	status=0; \
 	for corner in $(LAYOUT_CORNERS); do \
@@ -241,7 +242,7 @@ clock-slew: $(FLOW_RESULTS)/6_final.def scripts/clock_slew.tcl scripts/layout_se
 	done; \
 	exit $$status
 
-layout-report: $(FLOW_RESULTS)/6_final.def scripts/layout_report.tcl scripts/layout_session.tcl
+layout-report: $(LAYOUT_RESULTS)/6_final.def scripts/layout_report.tcl scripts/layout_session.tcl
 	mkdir -p $(LAYOUT_CHECKS)
 	for corner in $(LAYOUT_CORNERS); do \
 		log=$(LAYOUT_CHECKS)/layout_report_$$corner.log; \
@@ -268,16 +269,17 @@ unit-boxes: $(FLOW_RESULTS)/6_final.def scripts/unit_boxes.tcl
 # time differently from sign-off's.
 .PHONY: views views-read views-read-fault views-refresh views-report
 VIEWS := build/views
+SCAN_CHAINS := $(FLOW_REPORTS)/scan_chains.rpt
 VIEW_WORK := $(VIEWS)/work
 VIEW_RUN := openroad -exit -no_init -threads 4
 VIEW_MACRO_LIBS := $(filter %.lib,$(abspath $(MACRO_VIEWS)))
 VIEW_SCRIPTS := scripts/write_views.tcl scripts/layout_session.tcl scripts/kit_cuts.tcl scripts/view_checks.tcl \
 	scripts/write_block_sdc.tcl scripts/merge_block_sdc.tcl scripts/read_views.tcl scripts/read_gds.py
-VIEW_BLOCK_ENV = BLOCK_DEF=$(FLOW_RESULTS)/6_final.def BLOCK_LEFS="$(FLOW_LEFS)" BLOCK_MACRO_LIBS="$(VIEW_MACRO_LIBS)"
+VIEW_BLOCK_ENV = BLOCK_DEF=$(LAYOUT_RESULTS)/6_final.def BLOCK_LEFS="$(FLOW_LEFS)" BLOCK_MACRO_LIBS="$(VIEW_MACRO_LIBS)"
 VIEW_READ_ENV = READ_DIR=$(VIEWS) READ_LEFS="$(FLOW_LEFS)" READ_MACRO_LIBS="$(VIEW_MACRO_LIBS)"
 COMMITTED_VIEWS := views
 
-views: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(MACRO_VIEWS) $(VIEW_SCRIPTS) constraints/func.sdc \
+views: $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.gds $(MACRO_VIEWS) $(VIEW_SCRIPTS) constraints/func.sdc \
 		constraints/shift.sdc
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEW_WORK)
@@ -298,7 +300,7 @@ views: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(MACRO_VIEWS) $(
 		tclsh scripts/merge_block_sdc.tcl $$mode $(VIEW_WORK)/$${mode}_ss_100C_1v60.sdc \
 			$(VIEW_WORK)/$${mode}_ff_n40C_1v95.sdc $(VIEWS)/eolienne_ndc_$$mode.sdc || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/eolienne_ndc.gds
+	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS)/eolienne_ndc.gds
 	$(MAKE) --no-print-directory views-read
 	ls $(VIEWS)
 
@@ -352,7 +354,7 @@ views-report:
 		> $(VIEW_WORK)/report.log 2>&1 || { tail -n 5 $(VIEW_WORK)/report.log; exit 1; }
 	grep -h '^view_report:' $(VIEW_WORK)/report.log
 	grep -h '^block_sdc: .* arrival' $(VIEW_WORK)/func_*.log
-	cat $(FLOW_REPORTS)/scan_chains.rpt
+	cat $(SCAN_CHAINS)
 
 # the committed abstract and models, which sign-off holds to the rebuilt ones
 views-refresh:
@@ -461,7 +463,7 @@ ECO_REPORTS := $(FLOW_WORK)/reports/sky130hd/eolienne_ndc/eco
 ECO_LIBERTY := $(KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(filter %.lib,$(MACRO_VIEWS))
 ECO_ROUNDS := 4
 ECO_EDIT_ENV = ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_PLAN=$(ECO)/plan.tcl ECO_DIODES=$(ECO)/route/diodes.txt \
-	ECO_REPORT=$(ECO)/edit/edit.rpt ECO_CHAINS=$(ECO)/edit/scan_chains.rpt ECO_NETS=$(ECO)/edit/nets.txt \
+	ECO_REPORT=$(ECO)/edit/edit.rpt ECO_CELLS=$(ECO)/edit/cells.txt ECO_CHAINS=$(ECO)/edit/scan_chains.rpt ECO_NETS=$(ECO)/edit/nets.txt \
 	ECO_OUT_DB=$(ECO)/edit/edit.odb ECO_OUT_DEF=$(ECO)/edit/edit.def DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	ECO_LIBS="$(PLACED_LIBERTY)" ECO_SDC=$(FLOW_RESULTS)/5_route.sdc ECO_LAYER_RC=setup/layer_rc.tcl
 ECO_ROUTE_ENV = ECO_LEFS="$(FLOW_LEFS)" ECO_DEF=$(ECO)/edit/edit.def ECO_NETS=$(ECO)/edit/nets.txt \
@@ -469,7 +471,7 @@ ECO_ROUTE_ENV = ECO_LEFS="$(FLOW_LEFS)" ECO_DEF=$(ECO)/edit/edit.def ECO_NETS=$(
 	ECO_ANTENNAS=$(ECO)/route/antennas.rpt ECO_DIODES=$(ECO)/route/diodes.txt ECO_ROUTED=$(ECO)/route/routed.def
 DONT_USE_CELLS = $(shell grep -v '^\#' setup/dont_use.txt)
 
-eco: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds doc/eco_cells.png
 
 eco-plan: $(ECO)/plan.tcl
 
@@ -522,3 +524,47 @@ $(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_final.def $(FLOW_LAYERS)
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_merged.gds flow/pin_shapes.py
 	klayout -b -r flow/pin_shapes.py -rd input=$< -rd output=$(@:.gds=.part.gds)
 	mv $(@:.gds=.part.gds) $@
+
+# own checks and hand-off views of release 1.1
+# The released block's checks run on the ECO's layout through the same
+# scripts. The stage margins do not apply: the ECO has no placement, clock
+# tree or global routing stage whose estimate they would hold to sign-off.
+.PHONY: eco-clock-slew eco-layout-report eco-rc-check eco-scan eco-four-state eco-latency eco-views eco-views-report \
+	eco-views-refresh
+ECO_SUB = $(MAKE) --no-print-directory LAYOUT_RESULTS=$(ECO_RESULTS) LAYOUT_CHECKS=$(ECO)/checks
+ECO_VIEWS := views/1.1
+
+eco-clock-slew:
+	$(ECO_SUB) clock-slew
+
+eco-layout-report:
+	$(ECO_SUB) layout-report
+
+eco-rc-check: $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory rc-check RC_DEF=$< RC_WORK=$(ECO)/rcfit
+
+eco-scan: $(ECO_RESULTS)/6_final.def
+	tests/scan/run.sh --def $< --report $(ECO)/edit/scan_chains.rpt --build $(ECO)/scan
+
+eco-four-state: eco-sources $(ECO_SYNTH)/eolienne_ndc.v
+	DESIGN_JSON=design_eco.json FOUR_STATE_NETLIST=$(ECO_SYNTH)/eolienne_ndc.v FOUR_STATE_BUILD=$(ECO)/four_state \
+		tools/four_state.sh rtl synth
+
+eco-latency: eco-sources
+	DESIGN_JSON=design_eco.json LATENCY_BUILD=$(ECO)/latency tests/latency/run.sh
+
+eco-views:
+	$(ECO_SUB) VIEWS=$(ECO)/views SCAN_CHAINS=$(ECO)/edit/scan_chains.rpt views
+
+eco-views-report:
+	$(ECO_SUB) VIEWS=$(ECO)/views SCAN_CHAINS=$(ECO)/edit/scan_chains.rpt views-report
+
+eco-views-refresh:
+	$(MAKE) --no-print-directory VIEWS=$(ECO)/views COMMITTED_VIEWS=$(ECO_VIEWS) views-refresh
+
+# the ECO's cells, highlighted with the nets it routed, before metal fill
+doc/eco_cells.png: $(ECO)/route/spliced.def eco/picture.tcl
+	ECO_LEFS="$(FLOW_LEFS)" ECO_DEF=$< ECO_CELLS=$(ECO)/edit/cells.txt ECO_NETS=$(ECO)/edit/nets.txt ECO_PICTURE=$@ \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init eco/picture.tcl > $(ECO)/picture.log 2>&1 \
+		|| { tail -n 5 $(ECO)/picture.log; exit 1; }
+	test `stat -c %s $@` -lt 300000

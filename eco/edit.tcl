@@ -916,6 +916,17 @@ foreach line [split [string trim [read $wanted]] "\n"] {
 close $wanted
 note "$diode_count diodes placed"
 
+set names [open $::env(ECO_CELLS) w]
+foreach inst $placed_cells {
+  puts $names [$inst getName]
+}
+foreach inst [$block getInsts] {
+  if {[string match ECO_DIODE_* [$inst getName]]} {
+    puts $names [$inst getName]
+  }
+}
+close $names
+
 set chain_report [open $::env(ECO_CHAINS) w]
 for {set index 0} {$index < 8} {incr index} {
   set flops [trace_chain $index]
@@ -923,6 +934,13 @@ for {set index 0} {$index < 8} {incr index} {
   puts $chain_report "chain $index clock $clock length [llength $flops] from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
 close $chain_report
+
+# supplies of the new cells, as the grid connects every cell
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+global_connect
 
 # start cells as they were, new cells placed
 foreach inst [$block getInsts] {

@@ -33,5 +33,10 @@ step flow make ci-flow
 step scan tests/scan/run.sh
 step four_state tools/four_state.sh rtl synth
 
+# release 1.1: the patched design and bench, and the own checks that need no layout
+step eco_function bash -c 'make --no-print-directory eco-sources && signoff run signoff/eolienne_ndc_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco -j 8'
+step eco_latency make eco-latency
+step eco_four_state make eco-four-state
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

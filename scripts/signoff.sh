@@ -1,5 +1,5 @@
 #!/bin/bash
-# the routed block from the build folder given, the sign-off command and every own check
+# the routed block of release 1.0 and the ECO of release 1.1, the sign-off command on both and every own check
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-checks
@@ -36,6 +36,18 @@ step scan tests/scan/run.sh
 step four_state tools/four_state.sh rtl synth
 step latency tests/latency/run.sh
 step random_start tools/random_start.sh
+
+# release 1.1: the head mask as an ECO on the layout above, its views, the
+# sign-off command on its own configuration and the own checks on its layout;
+# the stage margins have no ECO stage to judge
+step eco_layout make eco eco-views
+step eco_command bash -c 'signoff run signoff/eolienne_ndc_eco.toml --out build/signoff/eolienne_ndc_eco -j 10 | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"'
+step eco_clock_slew make eco-clock-slew
+step eco_layout_report make eco-layout-report
+step eco_rc make eco-rc-check
+step eco_scan make eco-scan
+step eco_four_state make eco-four-state
+step eco_latency make eco-latency
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

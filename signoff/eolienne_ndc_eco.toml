@@ -146,7 +146,12 @@ reason = "the memories' views give these pins a 0.04 ns transition limit that no
 [frozen]
 start = "$released/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the head mask is a functional ECO on the released routed block, which moves no cell and leaves the clock tree as built"
+# the two mask registers and their clock gate, new sinks of the clk tree;
+# the old cone of st_err_range, five gates and a hold buffer that the new
+# cone leaves without a load, swept by the ECO
+except = ["u_config.head_mask*", "u_config.u_mask_gate.u_cell", "_24509_", "_24510_", "_24511_", "_24512_", "_24513_",
+  "hold5718"]
+reason = "the head mask is a functional ECO on the released routed block: it moves no cell, adds the mask registers and their gate to the clk tree, and sweeps the gates that its new logic leaves dead"
 
 # the ECO's own bounds, from the change's estimate
 # The plan holds 66 cells (63 gates in the changed registers' cones, two
@@ -178,3 +183,14 @@ max = 3710.08
 figure = "die_height_um"
 min = 1855.04
 max = 1855.04
+
+# hand-off views of release 1.1
+# the committed abstract and timing models are those that make eco-views
+# writes from the ECO's layout
+[[rebuilt]]
+committed = "views/1.1/eolienne_ndc.lef"
+built = "build/eco/views/eolienne_ndc.lef"
+
+[[rebuilt]]
+committed = "views/1.1/eolienne_ndc_*.lib"
+built = "build/eco/views/eolienne_ndc_*.lib"

@@ -1,10 +1,11 @@
 #!/bin/bash
 # latency of a pixel beat into the head FIFO, at eight and four lanes
 # usage: tests/latency/run.sh [limit in core cycles, default 12]
+# DESIGN_JSON names the design (default design.json), LATENCY_BUILD the folder
 set -u
 cd "$(dirname "$0")/../.."
 limit=${1:-12}
-build=build/bench/latency
+build=${LATENCY_BUILD:-build/bench/latency}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$build"
 
@@ -16,7 +17,7 @@ if ! grep -q "module sky130_fd_sc_hd__sdlclkp_4" "$build/clock_gate_cell.v"; the
   exit 1
 fi
 
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || exit 1
+files=$(python3 -c "import json; print(' '.join(json.load(open('${DESIGN_JSON:-design.json}'))['files']))") || exit 1
 
 status=0
 for lanes in 8 4; do

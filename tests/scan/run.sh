@@ -1,10 +1,10 @@
 #!/bin/bash
 # scan chains of the placed layout: traced in its netlist, then shifted in simulation
-# usage: tests/scan/run.sh [--netlist FILE] [--seed N]
+# usage: tests/scan/run.sh [--netlist FILE | --def FILE] [--report FILE] [--build DIR] [--seed N]
 set -u
 cd "$(dirname "$0")/../.."
 build=build/scan
-results=build/flow/results/sky130hd/eolienne_ndc/base
+layout=build/flow/results/sky130hd/eolienne_ndc/base/3_place.def
 report=build/flow/reports/sky130hd/eolienne_ndc/base/scan_chains.rpt
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 lefs="${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
@@ -16,8 +16,11 @@ seed=1
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=${2:-}; shift 2 ;;
+    --def) layout=${2:-}; shift 2 ;;
+    --report) report=${2:-}; shift 2 ;;
+    --build) build=${2:-}; shift 2 ;;
     --seed) seed=${2:-}; shift 2 ;;
-    *) echo "usage: $0 [--netlist FILE] [--seed N]"; exit 2 ;;
+    *) echo "usage: $0 [--netlist FILE | --def FILE] [--report FILE] [--build DIR] [--seed N]"; exit 2 ;;
   esac
 done
 
@@ -45,12 +48,15 @@ stop() {
 # netlist from the placed DEF
 if [ -z "$netlist" ]; then
   netlist=$build/eolienne_ndc_scan.v
-  for file in $results/3_place.def $report $lefs; do
+  for file in $layout $report $lefs; do
     [ -r "$file" ] || stop "setup: $file not found (make setup place)"
   done
-  [ $results/3_place.def -nt $results/3_place.odb ] || stop "setup: 3_place.def is older than 3_place.odb"
+  # the placed DEF is written from the placed database, and must not be older
+  if [ "$layout" = build/flow/results/sky130hd/eolienne_ndc/base/3_place.def ]; then
+    [ "$layout" -nt "${layout%.def}.odb" ] || stop "setup: $layout is older than its database"
+  fi
   rm -f "$netlist"
-  SCAN_LEFS="$lefs" SCAN_DEF=$results/3_place.def SCAN_NETLIST=$netlist \
+  SCAN_LEFS="$lefs" SCAN_DEF=$layout SCAN_NETLIST=$netlist \
     openroad -exit -no_init -threads 4 tests/scan/write_netlist.tcl > $build/netlist.log 2>&1
   [ -s "$netlist" ] || stop "netlist: not written, see $build/netlist.log"
   grep '^netlist:' $build/netlist.log
