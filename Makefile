@@ -458,8 +458,9 @@ $(ECO_SOURCES)/applied: $(STAMPS)/eco-sources
 # and a round is repeated with a diode wherever the router's antenna check
 # asks for one. The flow's fill and final report then finish the layout.
 .PHONY: eco eco-plan eco-edit eco-layout
-ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/eolienne_ndc/eco
-ECO_REPORTS := $(FLOW_WORK)/reports/sky130hd/eolienne_ndc/eco
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/eolienne_ndc/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/sky130hd/eolienne_ndc/$(ECO_VARIANT)
 ECO_LIBERTY := $(KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(filter %.lib,$(MACRO_VIEWS))
 ECO_ROUNDS := 4
 ECO_EDIT_ENV = ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_PLAN=$(ECO)/plan.tcl ECO_DIODES=$(ECO)/route/diodes.txt \
@@ -515,11 +516,11 @@ $(ECO_RESULTS)/6_final.def: $(ECO)/route/spliced.def eco/write_layout.tcl
 	ECO_LEFS="$(FLOW_LEFS)" ECO_DEF=$< ECO_OUT=$(ECO_RESULTS)/5_route.odb $(FLOW_SCRIPT_RUN) eco/write_layout.tcl \
 		> $(ECO)/write_layout.log 2>&1 || { tail -n 5 $(ECO)/write_layout.log; exit 1; }
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(ECO)/finish.log 2>&1 \
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(ECO)/finish.log 2>&1 \
 		|| { tail -n 20 $(ECO)/finish.log; exit 1; }
 
 $(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_final.def $(FLOW_LAYERS)
-	$(FLOW_MAKE) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(FLOW_LAYERS) do-klayout_tech do-klayout do-gds-merged
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) KLAYOUT_TECH_FILE=$(FLOW_LAYERS) do-klayout_tech do-klayout do-gds-merged
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_merged.gds flow/pin_shapes.py
 	klayout -b -r flow/pin_shapes.py -rd input=$< -rd output=$(@:.gds=.part.gds)

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second review of the plan and
 requirements added cases S1 to S5, and a reading of the layout, the run
-records and the scripts before hand-off added cases C1 to C5. Each row gives the failing case found in
+records and the scripts before hand-off added cases C1 to C5. The plan of
+release 1.1, the head mask as an ECO on the released block, was reviewed
+against the released specification and RTL in the same way (cases E1 to E5). Each row gives the failing case found in
 the plan, its severity, the fix now in the specification, and the test or run
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -193,3 +195,49 @@ that covers it. Bench runs are named by their ``+test`` argument.
        margin is the largest loss among the endpoints below a window. The
        check reports that loss for every stage.
      - ``make check-margins``, runs r13 (M4 to M6) and r20
+   * - E1
+     - The mask registers hung on a configuration register's clock gate. Each
+       of those gates opens on its own address, so on the ``GAIN`` gate a
+       write of ``HEAD_MASK`` = 2 would not load, head 1 would fire, and a
+       later ``GAIN`` write would load the mask.
+     - serious
+     - The mask has a gate of its own, enabled by a write of 0x11 with
+       ``scan_en`` as test enable, on an ungated ``clk`` leaf beside the
+       configuration gates.
+     - ``mask`` run (a ``GAIN`` write after the mask), gate simulation of the
+       ECO's netlist and equivalence of its final netlist with the patched
+       RTL in sign-off, run e05
+   * - E2
+     - With ``HEAD_MASK`` = 2 a failed column 2,048 weighted toward -1 fired
+       column 2,047 of head 0 on white paper, and ink of failed columns 2,046
+       and 2,047 toward +1 and +2 was lost in masked columns.
+     - serious
+     - A masked head's columns count as outside the line in the window: with
+       a head masked, beat 255 ends the line there.
+     - ``mask`` run, failed columns on both sides of the boundary with each
+       head masked, against the model
+   * - E3
+     - An incremental route moved neighbours and the ``clk`` trunk, and the
+       plan went from routing straight to fill, although long new nets can
+       break the antenna rule.
+     - serious
+     - Only the changed nets are routed, with every other net held as special
+       wiring in a scratch session, and a round with diodes follows each
+       antenna violation until the check is clean, before fill. Insertion and
+       port skew are compared with release 1.0.
+     - ECO runs e02 to e05: 104 nets rerouted, one routing round, no antenna
+       or routing fault, ``clk`` insertion +4 ps and port skew -2 ps
+   * - E4
+     - The nearest chain by location could be chain 7, on ``hclk``, whose hop
+       into a ``clk`` register fails shift hold at ff by about 1 ns.
+     - minor
+     - The mask registers join the nearest of chains 0 to 6.
+     - ``make eco-scan`` (chain 2 of 512, every chain shifted), sign-off's
+       shift hold at ff, run e05
+   * - E5
+     - A mask write sent as the first packet after a reset is dropped by the
+       resynchronizing ingress, so that case tested nothing.
+     - minor
+     - The case is the first packet after the Null packet that follows the
+       reset.
+     - ``mask`` run, resets part

@@ -412,3 +412,68 @@ Static IR drop
 --------------
 
 The limit is 3% of the supply on each rail, with 10 mW for each macro.
+
+Release 1.1: head mask
+----------------------
+
+Release 1.1 adds ``HEAD_MASK`` (interface document, section on the head
+mask) as a functional ECO on the routed block of release 1.0, which stays
+frozen. ``rtl/``, ``model/`` and ``tb/`` keep their release 1.0 content, and
+the change is a set of patches in ``eco/`` that ``make eco-sources`` applies
+to a copy under ``build/eco/src``.
+
+The RTL change is made where its fan-in cones are small. The two mask
+registers and their own clock gate (``u_config.u_mask_gate``, enabled by a
+write of 0x11) sit in the configuration unit. A masked head's beats leave the
+window with ``out_blank`` set, so the level stage sends level 0 on every
+column, and while either head is masked the window's ``w1_last`` is set on
+beat 255, so neither neighbour sum crosses the head boundary. A write of
+0x11 is a known address and no longer sets ``st_err_range``. The header wait
+holds a register write until no beat is in flight, so the mask can be read
+at two stages of the window.
+
+The ECO is made by ``make eco`` in four steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - What it does
+   * - Plan
+     - ``eco/cone_diff.py``
+     - Simulates every register's next state, clock gate enable and output in
+       the released and the patched synthesis with 8,192 random vectors, and
+       lists the endpoints that differ or are new with the new netlist's
+       fan-in cones. It finds ``st_err_range``, ``w1_last`` and ``out_blank``
+       changed, and the mask registers and gate new (66 cells in the cones).
+   * - Edit
+     - ``eco/edit.tcl``
+     - On the released database, with every start cell locked: each plan
+       cell is matched to an existing cell of the same kind on the same
+       nets (27) or built (39), inputs join the nearest copy of their net in
+       its buffer tree, the changed registers take their new inputs, and the
+       gates left without a load are swept (6). The gate's clock is the clk
+       net of the nearest configuration gate, and the registers join chain 2
+       (the nearest of chains 0 to 6) ahead of ``u_window.w0_failed[5]``.
+       Slew and load are repaired on the changed nets alone, with every other
+       cell and net under dont_touch (4 buffers). Each new cell then takes
+       the fill cells under a free run of sites near its target where no
+       first-metal wire of another net covers its pins.
+   * - Route
+     - ``eco/route.tcl``, ``eco/splice_def.py``
+     - In a scratch session every other net is made special, its wires
+       special wiring, so the router moves none of them. The changed nets
+       (104) are routed, the antenna check runs, and a round with a diode in
+       a free site follows any violation. The routed nets are spliced into
+       the edited layout.
+   * - Finish
+     - the flow's fill and final report
+     - Metal fill, the final database, DEF and netlist, and the GDS as for
+       release 1.0.
+
+The new cells lie within 46 um of their targets (10 um at the median), in
+the configuration unit and at the window's output stage. ``doc/eco_cells.png``
+shows them with the nets the ECO routed, and run e05 gives the figures.
+The stage margins do not apply to the ECO: it has no placement, clock tree
+or global routing stage whose estimate they would hold to sign-off.

@@ -213,16 +213,62 @@ The four survivors of the release 1.0 table above survive again. The other
 four are the mutants that the release 1.0 run sets aside by the command's
 rule for memory pins and unused reads: the read flag of three curve memory
 wrappers (stuck at 1, or blind to the write enable) and the second valid
-stage of lane 3 stuck at 1. The release 1.1 configuration does not yet
-hold ``scan_en`` low for the analysis, as the release 1.0 configuration does,
-and with that entry added the four are set aside and redrawn there too,
-giving 28 of 30 and 18 of 20 as in release 1.0. No
-mutant of the main draw falls in the mask logic. Of two further draws, the
-one with ``--seed 2`` places a mutant on the mask term of the window's head
-end (``|head_mask`` stuck at 0), which the run ``mask`` catches. The draw
-with ``--seed 3`` leaves five survivors outside the mask logic (two enables,
-the core reset synchronizer, the drain condition of the ingress and a clock
-gate's test pin) and misses the bar for all modules (25 of 30).
+stage of lane 3 stuck at 1. At commit 56dc828 the release 1.1 configuration
+did not yet hold ``scan_en`` low for the analysis, as the release 1.0
+configuration does. It holds it from commit e985903 on, and there the four
+are set aside and redrawn too. At commit 0a2aa42 the main draw gives 28 of 30
+and 18 of 20, as in release 1.0. No mutant of the main draw falls in the mask
+logic.
+
+Of two further draws, the one with ``--seed 2`` places a mutant on the mask
+term of the window's head end (``|head_mask`` stuck at 0), which the run
+``mask`` catches. At commit 56dc828 the draw with ``--seed 3`` left five
+survivors outside the mask logic and missed the bar for all modules (25 of
+30). With ``scan_en`` held low, three of them are set aside by the command's
+rule and redrawn. For one of the other two the release 1.1 bench gains a
+check in every run: ``st_idle`` must be low while ``rst_n`` is low and up to
+the third ``clk`` edge after its release, where the interface specification
+puts the core's first edge out of reset. The check is left out with
+``scan_mode`` high, because the reset pin then acts directly. With the check
+on top of commit 0a2aa42, ``signoff run signoff/eolienne_ndc_eco.toml --only
+lock,design,bench,coverage,mutants --seed 3`` gives 29 of 30 and 20 of 20.
+The main draw then gives 28 of 30 and 19 of 20, since the check also catches
+the first stage of the core reset synchronizer never reset, a survivor of the
+release 1.0 table, and its twelve bench runs take 3.5 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant of the ``--seed 3`` draw
+     - Outcome
+   * - First stage of the core reset synchronizer stuck at 1
+     - Caught by the ``st_idle`` check, first in the run ``workload``. The
+       core leaves reset one edge early, and ``st_idle`` rises after the
+       second ``clk`` edge that follows the release.
+   * - The ingress's drain condition without the beat emitted in the same
+       cycle (``!emit`` stuck at 1 in ``drained``)
+     - Survives, and no legal input shows it. The condition matters only in
+       a cycle that emits the last beat of a line, since only then does the
+       ingress return to its header state. The window holds the line's
+       previous beat until the last beat reaches it, so one beat is in
+       flight and not retiring in that cycle, and ``drained`` is low in both
+       designs. No beat is emitted while the discard flag is high. The
+       command's proof stops at its limit of eight time frames, short of the
+       pipeline's depth. A scratch copy of the ingress with a counter, run
+       through the twelve runs and 20 more seeds of ``random``, saw no such
+       cycle.
+   * - Enable of the ingress's beat data clock gate also open for the beats
+       of a dropped line
+     - Set aside by the command's rule, without proof. The lanes read the
+       beat data only with a valid beat, and the configuration only with a
+       command flag, and each follows a load of its own beat.
+   * - Enable of the side band delay's clock gate stuck at 1
+     - Set aside by the command's rule, without proof. Valid beats move as
+       before, and the empty slots that now shift are read only as the status
+       memory's address while its select is low.
+   * - Test pin of lane 0's stage clock gate stuck at 0
+     - Set aside by the command's rule for test pins, because ``scan_en`` is
+       held low in functional use. It shows only in scan shift.
 
 Not verified
 ------------

@@ -21,6 +21,14 @@ proc note {text} {
   puts $report $text
 }
 
+# pins of every start net, so that a net that only gains pins keeps its wires
+set start_pins [dict create]
+foreach net [$block getNets] {
+  dict set start_pins [$net getName] [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+}
+
 # start cells, locked
 set start_status [dict create]
 foreach inst [$block getInsts] {
@@ -606,25 +614,39 @@ proc connect {inst pin net} {
   touch $net
 }
 
-# the clock gate joins the ungated clk leaf of the nearest configuration gate
+# a clock net fed from the clk port through buffers alone
+proc ungated_clk {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver == "NULL" || ![is_buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [input_net [$driver getInst]]
+  }
+  return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+}
+
+# the clock gate joins the ungated clk net of the nearest configuration
+# gate, since one more load on a register leaf of the tree takes that leaf's
+# clock slew over the typical aim
 proc clock_leaf {x y} {
   global block
   set best NULL
   set best_distance inf
   foreach inst [$block getInsts] {
     if {![string match u_config.* [$inst getName]] || [$inst findITerm GCLK] == "NULL"
-        || [[$inst findITerm CLK] getNet] == "NULL"} {
+        || [set net [[$inst findITerm CLK] getNet]] == "NULL" || ![ungated_clk $net]} {
       continue
     }
     lassign [location_of $inst] cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$distance < $best_distance} {
-      set best [[$inst findITerm CLK] getNet]
+      set best $net
       set best_distance $distance
     }
   }
   if {$best == "NULL"} {
-    error "no configuration clock gate found"
+    error "no configuration clock gate on an ungated clk net found"
   }
   return $best
 }
@@ -949,16 +971,36 @@ foreach inst [$block getInsts] {
   }
 }
 
-# changed nets lose their wires and are routed again
+# changed nets are routed again
+# A start net that kept every pin keeps its wires too, and the router only
+# adds the way to its new pins; this holds the clock net that feeds the new
+# gate to its released route. Every other changed net loses its wires.
 set names [open $::env(ECO_NETS) w]
+set kept_wires 0
 dict for {name net} $changed_nets {
-  if {[$net getWire] != "NULL"} {
+  puts $names $name
+  if {[$net getWire] == "NULL"} {
+    continue
+  }
+  set kept [dict exists $start_pins $name]
+  if {$kept} {
+    set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    foreach pin [dict get $start_pins $name] {
+      if {[lsearch -exact $pins $pin] < 0} {
+        set kept 0
+        break
+      }
+    }
+  }
+  if {$kept} {
+    incr kept_wires
+    puts $report "kept wires $name"
+  } else {
     odb::dbWire_destroy [$net getWire]
   }
-  puts $names $name
 }
 close $names
-note "[dict size $changed_nets] nets to route"
+note "[dict size $changed_nets] nets to route, $kept_wires of them with their released wires kept"
 
 # metal fill, which new wires would cross, is made again after routing
 set fills [$block getFills]

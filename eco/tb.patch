@@ -1,7 +1,19 @@
 diff -ru a/tb/eolienne_ndc_tb.sv b/tb/eolienne_ndc_tb.sv
 --- a/tb/eolienne_ndc_tb.sv
 +++ b/tb/eolienne_ndc_tb.sv
-@@ -1262,7 +1262,7 @@
+@@ -800,6 +800,11 @@
+         report_error($sformatf("px_ready high at clk edge %0d after the rst_n release", clk_since_release));
+       if (clk_since_release == 3) core_checks = 1;
+ 
++      // st_idle around core resets
++      if (clk_cycle > 2 && !rst_n && st_idle !== 1'b0) report_error("st_idle high while rst_n is low");
++      if (!scan_mode && clk_since_release <= 3 && st_idle !== 1'b0)
++        report_error($sformatf("st_idle high at clk edge %0d after the rst_n release", clk_since_release));
++
+       // the head FIFO reads empty while it is cleared and until a pixel beat is taken
+       if (((core_clear && clk_since_core_assert >= 2) || (head_clear && clk_since_head_assert >= 5)) &&
+           st_fifo_empty !== 1'b1)
+@@ -1262,7 +1267,7 @@
      settle("bad LINE_BEATS");
      clear_errors();
      send_register(8'h02, 0);
@@ -10,7 +22,7 @@ diff -ru a/tb/eolienne_ndc_tb.sv b/tb/eolienne_ndc_tb.sv
      send_register(8'hff, 1);
      send_lines(1, 0, 16);
      settle("bad register address");
-@@ -1863,19 +1863,132 @@
+@@ -1863,19 +1868,132 @@
      settle("random end");
    endtask
  
@@ -156,7 +168,7 @@ diff -ru a/tb/eolienne_ndc_tb.sv b/tb/eolienne_ndc_tb.sv
        "workload": test_workload();
        "config": test_config();
        "framing": test_framing();
-@@ -1887,9 +2000,43 @@
+@@ -1887,9 +2005,43 @@
        "reset_both": test_reset_both();
        "sweep": test_sweep();
        "random": test_random();

@@ -218,3 +218,82 @@ the channels and the waveform stages' regions at the bus channel's mouths.
      - 0
      - 234,121
      - ``r20_final.rst``, ``r20_paths.txt``
+
+ECO runs of release 1.1
+-----------------------
+
+Each row is a run of the ECO stage (``make eco``) on the released layout of
+r20 that decided something. Setup slack is at ss and hold at ff, in ns, in
+both modes, from sign-off where it ran and from the flow's final report
+(marked flow) otherwise. Cells added and nets rerouted are sign-off's frozen
+figures, or the edit's own count (marked edit) where sign-off did not run.
+``e05_signoff.txt`` holds the verdict lines of e05's full sign-off run, and
+``doc/eco_cells.png`` shows the ECO's cells and routed nets (e06).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - Hold
+     - Cells added
+     - Nets rerouted
+     - Record
+   * - e01
+     - before e985903
+     - Edit; routing stopped (pins shut in)
+     - not run
+     - not run
+     - 40 (edit)
+     - 102 (edit)
+     - ``e01_pin_access.rst``
+   * - e02
+     - before e985903
+     - Routed and finished
+     - -1.47 (flow)
+     - not read
+     - 40 (edit)
+     - 103 (edit)
+     - ``e02_scan_enable_copy.rst``
+   * - e03
+     - before e985903
+     - Routed and finished
+     - +1.22 (flow)
+     - met (flow)
+     - 43 (edit)
+     - 104 (edit)
+     - ``e03_slew_repair.rst``
+   * - e04
+     - e985903
+     - Sign-off without the function group, DRC and LVS
+     - +1.544
+     - +0.129
+     - 43
+     - 111
+     - ``e04_signoff_trial.rst``
+   * - e05
+     - 0a2aa42
+     - Sign-off, all checks
+     - +1.544
+     - +0.129
+     - 43
+     - 111
+     - ``e05_first_full_signoff.rst``, ``e05_signoff.txt``
+   * - e06
+     - see README
+     - Sign-off without DRC and LVS, then the release run
+     - +1.544
+     - +0.129
+     - 43
+     - 111
+     - ``e06_kept_wires.rst``
+   * - e07
+     - trial on e06
+     - Sign-off's slack, clocks, routing and layout groups
+     - +1.544
+     - +0.127
+     - 43
+     - 111
+     - ``e07_register_leaf.rst``

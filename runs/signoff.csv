@@ -13,3 +13,17 @@ eolienne_ndc,setup_slack_ns,1.54416
 eolienne_ndc,synth_cells,14718
 eolienne_ndc,timed_endpoints,16854
 eolienne_ndc,wire_length_um,2.02574e+06
+eolienne_ndc_eco,bench_line_cycles,512
+eolienne_ndc_eco,cell_area_um2,234416
+eolienne_ndc_eco,core_area_um2,6.35333e+06
+eolienne_ndc_eco,die_area_um2,6.88235e+06
+eolienne_ndc_eco,excepted_endpoints,234
+eolienne_ndc_eco,exceptions,15
+eolienne_ndc_eco,hold_slack_ns,0.1286
+eolienne_ndc_eco,max_delays_ns,62.121
+eolienne_ndc_eco,period_ns,12.121
+eolienne_ndc_eco,power_mw,145.08
+eolienne_ndc_eco,setup_slack_ns,1.54416
+eolienne_ndc_eco,synth_cells,14620
+eolienne_ndc_eco,timed_endpoints,16866
+eolienne_ndc_eco,wire_length_um,2.03183e+06
