@@ -43,6 +43,12 @@ routed block and ``make views`` its views.
    * - Views
      - ``views/`` (abstract and timing models of run r20), and the rest in
        ``build/views`` after ``make views``
+   * - Release 1.1 change
+     - ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch`` on the
+       release 1.0 files, and the ECO scripts in ``eco/``
+   * - Release 1.1 views
+     - ``views/1.1/`` (abstract and timing models of run e06), and the rest
+       in ``build/eco/views`` after ``make eco eco-views``
 
 Views
 -----
@@ -325,3 +331,51 @@ On a new layout, ``make views`` rebuilds every view and reads it back,
 ``make views-report`` prints the pin, strap, arrival and chain figures, and
 ``make layout-report`` the clock ranges. The port skew, the drop and the
 shift slack are taken from a whole sign-off run.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the head mask (interface document, section Head mask) as an
+ECO on the routed block of release 1.0. ``make signoff`` rebuilds release
+1.0 and then the ECO on top of it, and ``make eco-views`` writes release
+1.1's views into ``build/eco/views`` in the same way as ``make views``, with
+the same read-back. The abstract, the GDS's outline, the pins and the supply
+straps are those of release 1.0, and the abstract is the same file to the
+byte. The timing models differ where the ECO touched the clock tree and the
+status logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ss (ff)
+     - Release 1.0
+     - Release 1.1
+   * - ``clk`` insertion, mean at the registers
+     - 5.227 (1.937) ns
+     - 5.230 (1.938) ns
+   * - ``clk`` port skew
+     - 0.238 ns
+     - 0.238 ns
+   * - ``hclk`` insertion, mean
+     - 1.805 ns
+     - 1.805 ns
+   * - Minimum clock tree path of ``clk`` in the timing model, rise
+     - 4.692 (1.718) ns
+     - 4.450 (1.628) ns, the mask registers
+   * - ``st_err_range`` clock to output, rise, lightest load
+     - 6.885 ns
+     - 7.020 ns
+
+The port budgets count from the mean clock arrival, which moved by 3 ps, and
+the port skew is unchanged, so the top level need not rebalance its clocks
+for release 1.1. A top that builds its own tree to the models' minimum clock
+tree path sees the mask registers 0.24 ns earlier at ss than release 1.0's
+earliest register; they have no port path. ``st_err_range`` leaves its
+register 0.08 ns later, since the register also feeds the new cone of its own
+next state, and still meets its output budget. The figures are from run e06
+(sign-off's clocks check and the committed timing models).
+
+Scan chain 2 holds the two mask registers and is 512 flip-flops long (chains
+0 to 6 are on ``clk``, chain 7 on ``hclk``). In shift, sign-off gives
+22.664 ns of setup slack at ss and 0.129 ns of hold slack at ff in run e06,
+against 22.664 and 0.127 ns in release 1.0.

@@ -234,7 +234,9 @@ on top of commit 0a2aa42, ``signoff run signoff/eolienne_ndc_eco.toml --only
 lock,design,bench,coverage,mutants --seed 3`` gives 29 of 30 and 20 of 20.
 The main draw then gives 28 of 30 and 19 of 20, since the check also catches
 the first stage of the core reset synchronizer never reset, a survivor of the
-release 1.0 table, and its twelve bench runs take 3.5 s together.
+release 1.0 table, and its twelve bench runs take 3.5 s together. The
+``make signoff`` from a clean checkout of commit c62f139 gave the same, with
+lines at 100% and branches at 99.4%.
 
 .. list-table::
    :header-rows: 1

@@ -227,7 +227,8 @@ r20 that decided something. Setup slack is at ss and hold at ff, in ns, in
 both modes, from sign-off where it ran and from the flow's final report
 (marked flow) otherwise. Cells added and nets rerouted are sign-off's frozen
 figures, or the edit's own count (marked edit) where sign-off did not run.
-``e05_signoff.txt`` holds the verdict lines of e05's full sign-off run, and
+``e05_signoff.txt`` holds the verdict lines of e05's full sign-off run,
+``release_1.1_signoff.txt`` those of the ``make signoff`` that released e06, and
 ``doc/eco_cells.png`` shows the ECO's cells and routed nets (e06).
 
 .. list-table::
@@ -282,13 +283,13 @@ figures, or the edit's own count (marked edit) where sign-off did not run.
      - 111
      - ``e05_first_full_signoff.rst``, ``e05_signoff.txt``
    * - e06
-     - see README
+     - c62f139, released as 1.1
      - Sign-off without DRC and LVS, then the release run
      - +1.544
      - +0.129
      - 43
      - 111
-     - ``e06_kept_wires.rst``
+     - ``e06_kept_wires.rst``, ``release_1.1_signoff.txt``
    * - e07
      - trial on e06
      - Sign-off's slack, clocks, routing and layout groups

@@ -65,11 +65,14 @@ comes through the new gates, so the worst hold slack grew by 2 ps.
 ``signoff run --record`` on every group but DRC and LVS gave 29 passes
 (SIGNOFF PARTIAL, nothing failed). The mutant run, with the bench's new
 check of ``st_idle`` during and just after ``rst_n``, drew 28 of 30 caught
-and 19 of 20 in control logic. Own checks on this layout: ``make
-eco-clock-slew`` PASS at every corner and mode, ``make eco-scan`` 22 passed
-(chain 2 of 512), ``make eco-rc-check`` 494 of 1,000 nets (the listed miss),
-``make eco-views`` read back with every port's slack within 1 ps. The clean
-checkout's ``make signoff`` of the release repeats them.
+and 19 of 20 in control logic. ``make signoff`` from a clean checkout of
+commit c62f139 then rebuilt this layout to the byte on top of release 1.0,
+itself rebuilt to the byte, and gave SIGNOFF PASS on both configurations (31
+and 32 checks, ``release_1.1_signoff.txt``). Its own checks on this layout:
+``make eco-clock-slew`` PASS at every corner and mode (131 ps at typical),
+``make eco-scan`` 22 passed (chain 2 of 512), ``make eco-four-state`` 32
+passed, ``make eco-latency`` 10 and 12 cycles, and ``make eco-rc-check`` 495
+of 1,000 nets within 10% (the listed miss, capacitance +0.4%).
 
 The top level need not rebalance: the mean ``clk`` insertion moved by 3 ps
 and the port skew by less than 1 ps, and no pin moved. The mask registers
