@@ -59,17 +59,17 @@ global_route -guide_file $::env(ECO_GUIDES) -congestion_report_file $::env(ECO_C
 
 # diodes that the router's repair would add are made in the next round's
 # edit, in free sites, and the round ends there
-proc wanted_diodes {} {
+proc wanted_diodes {margin} {
   global block
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
-  repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin $margin
   set out [open $::env(ECO_DIODES) a]
   set count 0
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
+    if {[dict exists $before [$inst getName]] || [[$inst getMaster] isFiller]} {
       continue
     }
     set pin [$inst findITerm DIODE]
@@ -84,6 +84,13 @@ proc wanted_diodes {} {
   return $count
 }
 
+# With ECO_GLOBAL_MARGIN set, the global routes are held to the antenna
+# rule with that margin, as the flow's hook does, before detailed routing.
+if {[info exists ::env(ECO_GLOBAL_MARGIN)] && [set diodes [wanted_diodes $::env(ECO_GLOBAL_MARGIN)]] > 0} {
+  puts "eco_route: round $::env(ECO_ROUND), $diodes diodes wanted after global routing"
+  exit 0
+}
+
 # the router must add no cell, since only wires leave this session
 set cells [llength [$block getInsts]]
 detailed_route -output_drc $::env(ECO_DRC) -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
@@ -94,7 +101,7 @@ set faults [llength [regexp -all -inline {violation type} [read [open $::env(ECO
 set antennas [check_antennas -report_file $::env(ECO_ANTENNAS)]
 puts "eco_route: round $::env(ECO_ROUND), $faults routing faults, $antennas antenna violations after detailed routing"
 if {$antennas > 0} {
-  set diodes [wanted_diodes]
+  set diodes [wanted_diodes 30]
   puts "eco_route: round $::env(ECO_ROUND), $diodes diodes wanted after detailed routing"
   if {$diodes == 0} {
     error "antenna violations that no diode mends"

@@ -298,3 +298,11 @@ figures, or the edit's own count (marked edit) where sign-off did not run.
      - 43
      - 111
      - ``e07_register_leaf.rst``
+   * - e08
+     - trial on e06
+     - Edit and route with a 30% antenna margin, four rounds
+     - not run
+     - not run
+     - 46 (edit)
+     - 104 (edit)
+     - ``e08_diode_rounds.rst``
