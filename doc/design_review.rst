@@ -206,7 +206,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
        configuration gates.
      - ``mask`` run (a ``GAIN`` write after the mask), gate simulation of the
        ECO's netlist and equivalence of its final netlist with the patched
-       RTL in sign-off, run e05
+       RTL in sign-off, runs e05 and e06
    * - E2
      - With ``HEAD_MASK`` = 2 a failed column 2,048 weighted toward -1 fired
        column 2,047 of head 0 on white paper, and ink of failed columns 2,046
@@ -225,15 +225,16 @@ that covers it. Bench runs are named by their ``+test`` argument.
        wiring in a scratch session, and a round with diodes follows each
        antenna violation until the check is clean, before fill. Insertion and
        port skew are compared with release 1.0.
-     - ECO runs e02 to e05: 104 nets rerouted, one routing round, no antenna
-       or routing fault, ``clk`` insertion +4 ps and port skew -2 ps
+     - ECO runs e02 to e08: in e06, 111 nets rerouted by sign-off's count,
+       one routing round, no antenna or routing fault, ``clk`` insertion
+       +3 ps and the port skew unchanged; e08 for the diode rounds
    * - E4
      - The nearest chain by location could be chain 7, on ``hclk``, whose hop
        into a ``clk`` register fails shift hold at ff by about 1 ns.
      - minor
      - The mask registers join the nearest of chains 0 to 6.
      - ``make eco-scan`` (chain 2 of 512, every chain shifted), sign-off's
-       shift hold at ff, run e05
+       shift hold at ff, run e06
    * - E5
      - A mask write sent as the first packet after a reset is dropped by the
        resynchronizing ingress, so that case tested nothing.
