@@ -30,3 +30,9 @@ does. The frozen table now lists the two registers and the gate, new sinks
 of the ``clk`` tree, and the six gates of ``st_err_range``'s old cone that
 the new cone left without a load and the edit swept. Sign-off does not
 count the fill cells that the ECO takes and adds as placement changes.
+
+The ECO's goals were written into its configuration from the plan's
+estimate after the trial rounds e01 to e03 and before this first sign-off
+run: at most 300 cells added, none moved and 190 nets rerouted. The bound
+on cells counted two fill cells for each placed cell; sign-off's figure
+leaves fill out, so 43 stands against the 86 logic cells of the estimate.
