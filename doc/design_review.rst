@@ -9,7 +9,7 @@ release 1.1, the head mask as an ECO on the released block, was reviewed
 against the released specification and RTL in the same way (cases E1 to E5),
 and so was the plan of release 1.2, a designed clock tree and power recovery
 (cases F1 to F3). Case F4 was found by the estimate of release 1.2's first
-tree structure. Each row gives the failing case found in
+tree structure, and case F5 by its routed layouts. Each row gives the failing case found in
 the plan, its severity, the fix now in the specification, and the test or run
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -251,13 +251,17 @@ that covers it. Bench runs are named by their ``+test`` argument.
        of clock pins, or 0.61 ns on an ``sdlclkp_4`` at ss before any wire,
        over the 0.6 ns clock limit.
      - serious
-     - Gate copies by place and by load, each within 45 fF with wire, several
-       in a part of the block where needed, all at one level, every clock
-       pin the same number of levels from the port.
+     - Gate copies by place and by load, each within a design load of 45 fF
+       with wire and its leaf inputs at 5 fF each, several in a part of the
+       block where needed, all at one level, every clock pin the same number
+       of levels from the port. A copy under its design load stands toward
+       its tap until it drives that load, since a copy's delay follows its
+       load.
      - ``make rel12-clock-slew`` at every corner and mode, sign-off's clocks
-       check (143 ps at typical, run p03), the layout report's levels (3,584
-       clock pins six levels down) and the clock script's depth check after
-       the tree and after global routing
+       check (132 ps at typical, run p04, layout t36), the layout report's
+       levels (3,584 clock pins six levels down) and the clock script's depth
+       check after the tree, after global routing and after detailed
+       routing
    * - F2
      - Power recovery downsizes long repeater chains until their slack equals
        the global-route margin, and a downsized repeater is about four times
@@ -268,8 +272,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
        loss, the margins of ``rel12`` are derived from it, and recovery stops
        at those margins.
      - Run p03: margins derived on t2 (place 1.31, cts 0.81, grt 0.39 ns,
-       ``setup/margins_rel12.txt``), ``make rel12-check-margins`` on the final
-       layout t15
+       ``setup/margins_rel12.txt``); ``make rel12-check-margins`` on the final
+       layout t36 of run p04
    * - F3
      - The plan promised the macros and grid unchanged, but the frozen table
        kept only pins, pin order and outline, so a moved macro or strap would
@@ -291,5 +295,21 @@ that covers it. Bench runs are named by their ``+test`` argument.
        one level above the leaves, each within 45 fF of leaf inputs, at the
        level of the ungated leaves' drivers, so below a gate that is off
        nothing toggles.
-     - Run p02 (estimates of five structures), sign-off's power in run p03
-       (144.95 mW against release 1.1's 145.08 mW)
+     - Run p02 (estimates of five structures); sign-off's power in runs p03
+       and p04 (144.90 mW on t36 against release 1.1's 145.08 mW); a copy for
+       every leaf (t16 of run p04) cost 0.97 mW more in the tree
+   * - F5
+     - The tree is balanced on placement wires, on which some tree nets stood
+       20 to 37% over their extracted load, and the routed block's skew
+       figure came out at 0.52 ns against the goal of 0.47 ns; sizes alone
+       move a leaf by about 0.05 ns, too little to lift its earliest
+       branches.
+     - serious
+     - The taps, cluster drivers and leaves may take clock delay buffers,
+       and the detailed routing step sizes every level of the tree again on
+       the routed block's extracted wires and routes the changed cells' nets
+       again. A root's group is split again where its load with the run from
+       the roots' place passes 300 fF.
+     - Run p04: skew figure 0.401 ns on t36 (sign-off), ``make
+       rel12-clock-slew`` at every corner and mode, the depth check after
+       detailed routing

@@ -497,7 +497,8 @@ Clock tree
 Every ``clk`` register and memory clock pin is six levels below the port.
 The tree is built from the registers up, and each level's cells are split
 by place into groups within a load, each group with its driver at its
-centre.
+centre. The settings named here are the variables of
+``flow/rel12/config.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +511,8 @@ centre.
      - the roots
    * - 2
      - ``clock_root*``, together at the arms' centre
-     - 150 fF with wire
+     - 150 fF with wire; a group over 300 fF with the run from the roots'
+       place to it is split again (``REL12_ROOT_LOAD``)
    * - 3
      - ``clock_arm*``
      - 150 fF
@@ -519,23 +521,31 @@ centre.
      - 150 fF
    * - 5
      - gate copies, ``clock_cluster*`` and the memory branches
-     - a copy 45 fF, a cluster driver 150 fF
+     - a copy 45 fF with its leaf inputs at 5 fF each, a cluster driver
+       150 fF
    * - 6
      - ``clock_leaf*``, the memory leaves and pin drivers
      - 40 clock pins and 90 fF, a memory leaf 64 pins and 120 fF
 
 Each register hangs under a leaf buffer, and a gate's copies stand one level
 above its leaves, as a cluster driver does above ungated ones, so below a
-gate that is off nothing toggles. A gate's copies are placed among its
-leaves, on the same enable and test enable, each within 45 fF, the load at
-which ``sdlclkp_4`` meets the 150 ps typical slew aim; the first copy is the
-synthesized gate. Copies of fewer than 12 registers get taps of their own,
-since they arrive early at any size, which the balance can slow. A memory port's branch stands at its
-read registers and drives their leaf and a pin driver beside the clock pin,
-so the pin and the registers that take its read data share one branch (the
-half-cycle read path). The tree's cells and nets are under dont_touch, and
-the flow checks the depth of every clock pin after the tree and after global
-routing.
+gate that is off nothing toggles. A gate's leaves are split by place into
+groups within the copy's design load of 45 fF (``REL12_COPY_LOAD``), each
+leaf input taken at 5 fF (``REL12_COPY_PIN``), between clkbuf_8's 3.9 fF and
+clkbuf_16's 7.4 fF, since the balance may grow a leaf. Each group gets a
+copy on the same enable and test enable; the first copy is the synthesized
+gate. A copy's delay follows its load (0.34 to 0.68 ns at ss in release
+1.2's first layouts, run p04), so once the taps stand, a copy under its
+design load moves toward its tap by the wire that brings it to that load,
+within 400 um (``REL12_COPY_FILL``, ``REL12_COPY_WIRE``). The wire it gains
+on its gated net it gives up on the tap's, which toggles every cycle.
+Copies of fewer than 12 registers get taps of their own, which the balance
+can slow. A memory port's branch stands at its read registers and drives
+their leaf and a pin driver beside the clock pin, so the pin and the
+registers that take its read data share one branch (the half-cycle read
+path). The tree's cells and nets are under dont_touch, and the flow checks
+the depth of every clock pin after the tree, after global routing and after
+detailed routing.
 
 The tree builder builds ``hclk`` alone. It buffers every net of a clock that
 reaches a sink, so the ``clk`` feed is off its port while the builder runs.
@@ -543,14 +553,27 @@ After the tree, each level from the roots down takes the sizes that bring
 the mean arrival below each cell nearest the level's upper quartile at the
 slow corner, within 0.4 ns of slew at the cells that it drives and 0.2 ns at
 the clock pins (the typical 150 ps aim with the slow corner's factor and a
-margin for routing). At the leaves the smallest size within 10 ps of the
-nearest is taken, for power. A lone input joins a group only where the
-group stays within a fifth over its load, so a root or arm may drive a
+margin for routing); where no size keeps the limit, the size of least slew.
+At the leaves the smallest size within 10 ps of the nearest is taken, for
+power. Sizes of clkbuf move a leaf by about 0.05 ns at its load, so the
+leaves, the cluster drivers and the taps may also take a clock delay buffer
+(clkdlybuf4s15_2 to s50_2, ``REL12_DELAY_LEVELS``), 0.3 to 0.7 ns slower
+within the same slew at a small load. A lone input joins a group only where
+the group stays within a fifth over its load, so a root or arm may drive a
 single far input.
+
+Placement wires put some tree nets 20 to 37% over their extracted load, so
+the routed block's arrivals spread wider than the clock stage had them
+(run p04). In the detailed routing step (``flow/rel12/detail_route.tcl``,
+``REL12_ROUTE_BALANCE``) the routed block is extracted with the kit's rules
+at the slow corner's maximum RC, every level is sized once more the same
+way, the cells are legalized, and the nets of the 208 cells that changed or
+moved are routed again.
 
 The clock stage gives, at the slow corner on placement wires, these delays
 on the path to the leaf nearest the mean; the leaves' mean arrivals lie
-between 2.66 and 3.30 ns. After routing the spread widens (run p03).
+between 2.84 and 3.23 ns. On the routed wires, after the second sizing, they
+lie between 2.88 and 3.24 ns.
 
 .. list-table::
    :header-rows: 1
@@ -561,35 +584,40 @@ between 2.66 and 3.30 ns. After routing the spread widens (run p03).
      - Delay (ns)
    * - 1
      - ``clock_feed`` clkbuf_16
-     - 0.579
-     - 0.579
+     - 0.607
+     - 0.607
    * - 2
-     - ``clock_root1`` clkbuf_8
-     - 1.168
-     - 0.589
+     - ``clock_root0`` clkbuf_16
+     - 1.227
+     - 0.621
    * - 3
-     - ``clock_arm0`` clkbuf_16
-     - 1.661
-     - 0.492
+     - ``clock_arm5`` clkbuf_2
+     - 1.639
+     - 0.412
    * - 4
-     - ``clock_tap21`` clkbuf_4
-     - 2.123
-     - 0.462
+     - ``clock_tap28`` clkdlybuf4s15_2
+     - 2.146
+     - 0.507
    * - 5
-     - ``gen_lane[1].u_lane.u_gate_stage`` sdlclkp_4
-     - 2.645
-     - 0.522
+     - ``gen_lane[4].u_lane.gen_out[0].u_gate_out`` sdlclkp_4
+     - 2.610
+     - 0.464
    * - 6
-     - ``clock_leaf244`` clkbuf_8
-     - 3.041
-     - 0.396
+     - ``clock_leaf230`` clkbuf_4
+     - 3.009
+     - 0.399
+
+Release 1.2's tree has 6 roots, 13 arms, 37 taps, 21 cluster drivers and
+memory branches, 151 copies of the 70 gates, 291 leaf buffers on registers,
+20 memory leaves and 11 memory pin drivers.
 
 The plan's first structure put the gate copies on the registers, with
 cluster drivers above them. It gave 566 copies, since a gate's registers lie
 spread over the block, and kept the wire to every copy toggling while its
 gate is off. Run p02 estimates five structures at the clock stage; the
 goals below were written from the seven-level trial E, and the released
-tree (six levels, larger leaves) was reached in the routed runs of p03.
+tree (six levels, larger leaves) was reached in the routed runs of p03 and
+p04.
 
 Power recovery
 ~~~~~~~~~~~~~~

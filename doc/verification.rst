@@ -287,7 +287,9 @@ release 1.1's, held by the lock with the patches in ``eco/``, and
 ``signoff/eolienne_ndc_rel12.toml`` runs them with release 1.1's synthesis.
 The new layout is proved against that synthesis by sign-off's equivalence
 check, which treats the gate copies as enables, and the placed netlist
-against the patched RTL by ``make rel12-equivalence-placed`` in CI. The own
+against the patched RTL by ``make rel12-equivalence-placed`` in CI. The
+tree's second sizing in the detailed routing step changes cell sizes only,
+and the same equivalence check proves the final netlist with it. The own
 checks run on release 1.2's layout: clock slew at every pin of the tree at
 every corner and mode (``make rel12-clock-slew``), the layout report with the
 levels from the port to every clock pin, the shift through every chain at its

@@ -270,12 +270,12 @@ proc halves {iterms} {
 
 # register clock pins in groups of at most 20 pins and 45 fF with wire,
 # the load at which sdlclkp_4 reaches the typical clock slew aim
-proc split_pins {iterms {limit 45.0} {count 20}} {
+proc split_pins {iterms {limit 45.0} {count 20} {pin_ff 1.8}} {
   set groups {}
   set pending [list $iterms]
   while {[llength $pending] > 0} {
     set pending [lassign $pending group]
-    set load [expr {1.8 * [llength $group] + 0.17 * [wire_estimate $group]}]
+    set load [expr {$pin_ff * [llength $group] + 0.17 * [wire_estimate $group]}]
     if {[llength $group] <= $count && $load <= $limit} {
       lappend groups $group
     } else {
@@ -408,21 +408,24 @@ proc output_slew {inst} {
   return $worst
 }
 
-# the sizes of a cell's family, from its master's name
+# the sizes of a cell's family, from its master's name; an entry is a size
+# of the family or a whole cell name, such as a delay buffer's
 proc family_sizes {inst families} {
   set db [ord::get_db]
-  regexp {^sky130_fd_sc_hd__([a-z]+)_\d+$} [[$inst getMaster] getName] -> family
+  regexp {^sky130_fd_sc_hd__([a-z]+)} [[$inst getMaster] getName] -> family
   if {![dict exists $families $family]} {
     return [list [$inst getMaster]]
   }
-  return [lmap size [dict get $families $family] {$db findMaster sky130_fd_sc_hd__${family}_$size}]
+  return [lmap size [dict get $families $family] {
+    $db findMaster sky130_fd_sc_hd__[expr {[string is integer $size] ? "${family}_$size" : $size}]
+  }]
 }
 
 # one level of buffers or gates, each sized so that the mean arrival at the
 # clock pins below it comes nearest the level's upper quartile, within a
 # slew limit at what it drives; of the sizes within a tolerance of the
-# nearest the smallest is taken, for power; returns the target and the
-# subtrees' range
+# nearest the smallest is taken, for power, and where no size keeps the
+# limit, the one of least slew; returns the target and the subtrees' range
 proc balance_level {cells slew_limit families {tolerance 0.0}} {
   set below [dict create]
   set means {}
@@ -435,15 +438,20 @@ proc balance_level {cells slew_limit families {tolerance 0.0}} {
   foreach cell $cells {
     set sizes [family_sizes $cell $families]
     set choices {}
+    set sharpest {}
     foreach master $sizes {
       $cell swapMaster $master
       set error [expr {abs([mean_arrival [dict get $below $cell]] - $target)}]
-      if {[output_slew $cell] <= $slew_limit} {
+      set slew [output_slew $cell]
+      if {$slew <= $slew_limit} {
         lappend choices [list $error $master]
+      }
+      if {$sharpest == {} || $slew < [lindex $sharpest 0]} {
+        set sharpest [list $slew $master]
       }
     }
     if {$choices == {}} {
-      $cell swapMaster [lindex $sizes end]
+      $cell swapMaster [lindex $sharpest 1]
       continue
     }
     set least [lindex [lsort -real -index 0 $choices] 0 0]
@@ -456,6 +464,26 @@ proc balance_level {cells slew_limit families {tolerance 0.0}} {
   }
   set means [lmap cell $cells {mean_arrival [dict get $below $cell]}]
   return [list $target [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
+# every level of the clk tree from the roots down, leaves last, within the
+# slew limits and sizes that clock_tree.tcl gives its reasons for
+proc balance_tree {label} {
+  set upper_sizes {clkbuf {1 2 4 8 16} sdlclkp {1 2 4}}
+  set leaf_delays {clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
+  set leaf_sizes [list clkbuf [concat {4 8 16} $leaf_delays] clkdlybuf [concat {clkbuf_4 clkbuf_8 clkbuf_16} $leaf_delays]]
+  set driver_sizes [list clkbuf [concat {1 2 4 8 16} $leaf_delays] \
+    clkdlybuf [concat {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16} $leaf_delays] sdlclkp {1 2 4}]
+  set tree_levels [clock_levels]
+  for {set index 1} {$index < [llength $tree_levels]} {incr index} {
+    set last [expr {$index == [llength $tree_levels] - 1}]
+    set drivers [expr {[expr {$index + 1}] in $::env(REL12_DELAY_LEVELS)}]
+    set sizes [expr {$last ? $leaf_sizes : ($drivers ? $driver_sizes : $upper_sizes)}]
+    lassign [balance_level [lindex $tree_levels $index] [expr {$last ? 0.2 : 0.4}] $sizes \
+      [expr {$last ? 0.01 : 0.0}]] target first latest
+    puts [format "clock tree: level %d balanced to %.3f ns, subtrees at %.3f to %.3f ns %s" \
+      [expr {$index + 1}] $target $first $latest $label]
+  }
 }
 
 # arrival at each level on the way from the clk port down to a clock pin

@@ -147,9 +147,9 @@ proc leaf_groups {iterms {limit 150.0}} {
 
 # gated registers
 # Each gate's registers get leaf buffers, and its leaves in each part of the
-# block get a copy of the gate, within 45 fF of leaf inputs with wire, so
-# that the copies stand one level above the leaves, as the drivers of the
-# ungated leaves do.
+# block get a copy of the gate, within the design load of leaf inputs with
+# wire (REL12_COPY_LOAD), so that the copies stand one level above the
+# leaves, as the drivers of the ungated leaves do.
 set gate_copies {}
 set level5 {}
 set level5_gates {}
@@ -162,17 +162,21 @@ foreach gate [dict get $sinks gates] {
   set behind [leaf_buffers [input_loads $gated] $leaf_master]
   lappend register_leaves {*}$behind
   set index 0
-  foreach group [split_pins [lmap leaf $behind {$leaf findITerm A}]] {
+  set inputs [lmap leaf $behind {$leaf findITerm A}]
+  set groups [expr {$::env(REL12_COPY_LOAD) > 0 ? [split_pins $inputs $::env(REL12_COPY_LOAD) 20 $::env(REL12_COPY_PIN)] : [lmap input $inputs {list $input}]}]
+  foreach group $groups {
     lassign [centre $group] x y
-    set copy [gate_copy $gate $index $x $y]
-    attach $copy GCLK $group
-    lappend gate_copies $copy
-    if {[llength [subtree_registers $copy]] < 12} {
-      lappend level5_light [$copy findITerm CLK]
-    } else {
-      lappend level5_gates [$copy findITerm CLK]
+    foreach part [expr {$::env(REL12_COPY_EACH) ? [lmap input $group {list $input}] : [list $group]}] {
+      set copy [gate_copy $gate $index $x $y]
+      attach $copy GCLK $part
+      lappend gate_copies $copy
+      if {[llength [subtree_registers $copy]] < 12} {
+        lappend level5_light [$copy findITerm CLK]
+      } else {
+        lappend level5_gates [$copy findITerm CLK]
+      }
+      incr index
     }
-    incr index
   }
 }
 
@@ -191,6 +195,27 @@ foreach group [leaf_groups [lmap leaf $free_leaves {$leaf findITerm A}]] {
   drive $driver $group
   lappend cluster_drivers $driver
   lappend level5 [$driver findITerm A]
+}
+
+# the arms' groups, each split again where it is over REL12_ROOT_LOAD fF
+# with its wire taken from the roots' place, since a root drives its arms
+# from there: a root of two arms 1.2 mm west of that place had reached
+# 0.63 ns of slew
+proc root_groups {iterms x y limit} {
+  set groups {}
+  set pending [leaf_groups $iterms]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending group]
+    lassign [centre $group] cx cy
+    set run [expr {(abs($cx - $x) + abs($cy - $y)) / double([dbu_per_micron])}]
+    set load [expr {4.0 * [llength $group] + 0.17 * ([wire_estimate $group] + $run)}]
+    if {[llength $group] == 1 || $load <= $limit} {
+      lappend groups $group
+    } else {
+      lappend pending {*}[halves $group]
+    }
+  }
+  return $groups
 }
 
 # upper levels
@@ -217,7 +242,7 @@ foreach name {tap arm} groups [list [concat [leaf_groups $level5] [leaf_groups $
 }
 lassign [centre $level] x y
 set cells {}
-foreach group [leaf_groups $level] {
+foreach group [root_groups $level $x $y $::env(REL12_ROOT_LOAD)] {
   set cell [clock_cell clock_root[llength $cells] $trunk_master $x $y]
   drive $cell $group
   lappend cells $cell
@@ -242,6 +267,39 @@ foreach iterm [input_loads $clock_net] {
     error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is left on the clk port"
   }
 }
+
+# copies toward their taps
+# A copy under its design load stands toward its tap by the wire that brings
+# it to that load, so that copies drive alike and a light one does not arrive
+# early however it is sized; the wire it gains on its gated net it gives up
+# on the tap's, which toggles every cycle.
+if {$::env(REL12_COPY_WIRE) > 0} {
+  set moved 0
+  foreach copy $gate_copies {
+    set loads [input_loads [output_net $copy]]
+    if {!$::env(REL12_COPY_FILL) && [llength $loads] != 1} {
+      continue
+    }
+    lassign [[[[$copy findITerm CLK] getNet] getFirstOutput] getInst] tap
+    lassign [$tap getLocation] tx ty
+    if {$::env(REL12_COPY_FILL)} {
+      lassign [pin_xy [$copy findITerm GCLK]] lx ly
+      set load [expr {$::env(REL12_COPY_PIN) * [llength $loads] + 0.17 * [wire_estimate [concat $loads [$copy findITerm GCLK]]]}]
+      set run [expr {min($::env(REL12_COPY_WIRE), ($::env(REL12_COPY_LOAD) - $load) / 0.17)}]
+    } else {
+      lassign [pin_xy [lindex $loads 0]] lx ly
+      set run $::env(REL12_COPY_WIRE)
+    }
+    set apart [expr {(abs($tx - $lx) + abs($ty - $ly)) / double($dbu)}]
+    if {$apart < 1.0 || $run <= 0} {
+      continue
+    }
+    set share [expr {min(1.0, $run / $apart)}]
+    place_at $copy [expr {round($lx + $share * ($tx - $lx))}] [expr {round($ly + $share * ($ty - $ly))}]
+    incr moved
+  }
+  puts "clock tree: $moved copies moved up to $::env(REL12_COPY_WIRE) um toward their taps"
+}
 detailed_placement
 
 # balance at the slow corner
@@ -249,22 +307,18 @@ detailed_placement
 # below each cell nearest the level's upper quartile. Leaves keep clkbuf_4
 # at least and 0.2 ns of slew at the slow corner, since 0.28 ns on placement
 # wires gave up to 201 ps at the typical corner after routing, and take the
-# smallest size within 10 ps of the nearest, for power. Other levels keep
-# 0.4 ns, since at 0.5 ns repair buffered some tree nets on the global
-# routes, and their nearest size: a root taken smaller gave 0.62 ns after
-# routing, over the 0.6 ns clock limit.
+# smallest size within 10 ps of the nearest, for power. A leaf of a few
+# registers may take a clock delay buffer instead, which slows it by 0.3 to
+# 0.7 ns within that slew, where the sizes of clkbuf differ by 0.05 ns at a
+# leaf's load; the taps and cluster drivers may too (REL12_DELAY_LEVELS).
+# Other levels keep 0.4 ns, since at 0.5 ns repair buffered some tree nets
+# on the global routes, and their nearest size: a root taken smaller gave
+# 0.62 ns after routing, over the 0.6 ns clock limit. Where no size keeps
+# the limit, the one of least slew is taken. The routed block's sizes are
+# taken again on its extracted wires (detail_route.tcl).
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-set upper_sizes {clkbuf {1 2 4 8 16} sdlclkp {1 2 4}}
-set leaf_sizes {clkbuf {4 8 16} sdlclkp {1 2 4}}
-set tree_levels [clock_levels]
-for {set index 1} {$index < [llength $tree_levels]} {incr index} {
-  set last [expr {$index == [llength $tree_levels] - 1}]
-  lassign [balance_level [lindex $tree_levels $index] [expr {$last ? 0.2 : 0.4}] [expr {$last ? $leaf_sizes : $upper_sizes}] \
-    [expr {$last ? 0.01 : 0.0}]] target first latest
-  puts [format "clock tree: level %d balanced to %.3f ns, subtrees at %.3f to %.3f ns at the slow corner" \
-    [expr {$index + 1}] $target $first $latest]
-}
+balance_tree "at the slow corner"
 set arrivals [lsort -real -index 0 [lmap leaf $leaves {list [mean_arrival [subtree_pins $leaf]] [$leaf getName]}]]
 foreach kind {memory gated free} cells [list $memory_leaves [lmap leaf $register_leaves {expr {$leaf in $free_leaves ? [continue] : $leaf}}] $free_leaves] {
   set values [lmap cell $cells {mean_arrival [subtree_pins $cell]}]
