@@ -28,16 +28,16 @@ eolienne_ndc_eco,synth_cells,14620
 eolienne_ndc_eco,timed_endpoints,16866
 eolienne_ndc_eco,wire_length_um,2.03183e+06
 eolienne_ndc_rel12,bench_line_cycles,512
-eolienne_ndc_rel12,cell_area_um2,230753
+eolienne_ndc_rel12,cell_area_um2,230644
 eolienne_ndc_rel12,core_area_um2,6.35333e+06
 eolienne_ndc_rel12,die_area_um2,6.88235e+06
 eolienne_ndc_rel12,excepted_endpoints,234
 eolienne_ndc_rel12,exceptions,15
-eolienne_ndc_rel12,hold_slack_ns,0.102025
+eolienne_ndc_rel12,hold_slack_ns,0.087068
 eolienne_ndc_rel12,max_delays_ns,62.121
 eolienne_ndc_rel12,period_ns,12.121
-eolienne_ndc_rel12,power_mw,144.952
-eolienne_ndc_rel12,setup_slack_ns,0.797804
+eolienne_ndc_rel12,power_mw,144.898
+eolienne_ndc_rel12,setup_slack_ns,0.950574
 eolienne_ndc_rel12,synth_cells,14620
-eolienne_ndc_rel12,timed_endpoints,16994
-eolienne_ndc_rel12,wire_length_um,2.02792e+06
+eolienne_ndc_rel12,timed_endpoints,17028
+eolienne_ndc_rel12,wire_length_um,2.03055e+06
