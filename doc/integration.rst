@@ -54,7 +54,7 @@ routed block and ``make views`` its views.
        recovery and pin hooks) and ``setup/margins_rel12.txt``
    * - Release 1.2 views
      - ``views/1.1/eolienne_ndc.lef``, which release 1.2's abstract equals,
-       ``views/1.2/`` (timing models of run p03), and the rest in
+       ``views/1.2/`` (timing models of run p04, layout t36), and the rest in
        ``build/rel12/views`` after ``make rel12-final rel12-views``
 
 Views
@@ -399,7 +399,7 @@ so sign-off's rebuilt check holds ``build/rel12/views/eolienne_ndc.lef`` to
 netlist, SPEF and constraints per mode into ``build/rel12/views`` and reads
 them back as for release 1.0, and ``views/1.2/`` holds the timing models.
 
-.. list-table:: Clock arrivals at the registers (sign-off, run p03)
+.. list-table:: Clock arrivals at the registers (sign-off, run p04, layout t36)
    :header-rows: 1
 
    * - Figure
@@ -409,44 +409,44 @@ them back as for release 1.0, and ``views/1.2/`` holds the timing models.
    * - ``clk`` mean insertion
      - ss
      - 5.230 ns
-     - 3.016 ns
+     - 3.014 ns
    * - ``clk`` mean insertion
      - tt
      - 2.909 ns
-     - 1.664 ns
+     - 1.667 ns
    * - ``clk`` mean insertion
      - ff
      - 1.938 ns
-     - 1.098 ns
+     - 1.100 ns
    * - ``hclk`` mean insertion
      - ss, tt, ff
      - 1.805, 0.965, 0.630 ns
-     - 1.607, 0.859, 0.562 ns
+     - 1.632, 0.873, 0.570 ns
    * - ``clk`` port skew
      - ss
      - 0.238 ns
-     - 0.310 ns
+     - 0.144 ns
    * - ``clk`` clock tree path in the timing model, rise, minimum to maximum
      - ss
      - 4.450 to 5.080 ns
-     - 2.514 to 3.339 ns
+     - 2.590 to 2.991 ns
    * - ``clk`` clock tree path in the timing model, rise, minimum to maximum
      - ff
      - 1.628 to 1.898 ns
-     - 0.913 to 1.220 ns
+     - 0.946 to 1.102 ns
 
 The port budgets count from the mean clock arrival, so a top level that
 clocks its own port registers to release 1.1's arrival must move them about
-2.21 ns earlier at ss (0.84 ns at ff) for release 1.2, and build its tree to
+2.22 ns earlier at ss (0.84 ns at ff) for release 1.2, and build its tree to
 the models' clock tree paths. The registers on port paths now spread over
-0.310 ns at ss, against 0.238 ns, inside the 0.5 ns that sign-off allows;
+0.144 ns at ss, against 0.238 ns, inside the 0.5 ns that sign-off allows;
 the top level should leave that spread in its own hold and setup budgets.
-``hclk`` is built by the tree builder as in release 1.0 and arrives 0.2 ns
+``hclk`` is built by the tree builder as in release 1.0 and arrives 0.17 ns
 earlier at ss on the new placement.
 
 The eight scan chains keep their clocks (chains 0 to 6 on ``clk``, chain 7
 on ``hclk``) and are stitched again by location on release 1.2's placement,
 so their orders differ from release 1.1's: chains 0 to 6 hold 510 or 511
 flip-flops each and chain 7 holds 66, as the flow's report
-``scan_chains.rpt`` gives them. In shift, sign-off gives +22.886 ns of setup
-slack at ss and +0.102 ns of hold slack at ff on run p03.
+``scan_chains.rpt`` gives them. In shift, sign-off gives +22.595 ns of setup
+slack at ss and +0.087 ns of hold slack at ff on layout t36 of run p04.

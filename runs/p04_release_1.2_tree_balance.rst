@@ -315,3 +315,102 @@ Result
 t36 meets the skew goal (0.401 ns against 0.47) and misses the aim of
 0.40 ns by 1 ps. Power is 144.898 mW, 0.182 mW under release 1.1 (the
 goal), and 0.054 mW over t15. Port skew is 0.144 ns against t15's 0.310.
+
+Release 1.1 against release 1.2
+-------------------------------
+
+Run p01 against t36. Power groups are from ``make eco-clock-breakdown`` and
+``make rel12-clock-breakdown`` on sign-off's power of each instance
+(t36: the ``--record`` run on the working tree committed as c2cdef6);
+insertion and levels from the breakdown's own extraction at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 (t36)
+   * - ``clk`` insertion at ss, own: earliest, mean, latest
+     - 4.981, 5.491, 5.642 ns
+     - 2.904, 3.165, 3.326 ns
+   * - ``clk`` insertion at ss (sign-off); tt; ff
+     - 5.230; 2.909; 1.938 ns
+     - 3.014; 1.667; 1.100 ns
+   * - Levels from the port to a ``clk`` clock pin
+     - 12 to 16
+     - 6 for every pin
+   * - Skew figure; port skew (sign-off, ss)
+     - 0.630; 0.238 ns
+     - 0.401; 0.144 ns
+   * - ``hclk`` insertion at ss, mean (sign-off)
+     - 1.805 ns
+     - 1.632 ns
+   * - Clock gates and copies
+     - 70 gates
+     - 151 copies of the 70 gates
+   * - ``clk`` tree buffers (of them padding)
+     - 520 (83)
+     - 400 (none added for balance), 29 of them clock delay buffers (7 taps,
+       13 leaves, 9 memory pin drivers)
+   * - Hold buffers
+     - 457
+     - 155
+   * - Power: ``clk`` tree, gates and clock pins
+     - 6.247 mW
+     - 6.198 mW
+   * - Power: ``hclk`` tree
+     - 0.142 mW
+     - 0.105 mW
+   * - Power: registers, combinational, repair and port buffers, hold buffers
+     - 7.320, 1.484, 5.917, 0.105 mW
+     - 7.322, 1.480, 5.910, 0.017 mW
+   * - Power: memories
+     - 123.865 mW
+     - 123.866 mW
+   * - Power in all (sign-off)
+     - 145.080 mW
+     - 144.898 mW
+   * - IR drop (sign-off)
+     - 0.064% of VDD (1.157 mV)
+     - 0.064% of VDD (1.157 mV)
+   * - Placed cells, cell area (sign-off)
+     - 20,357; 234,416 um2
+     - 19,651; 230,644 um2
+   * - Setup at ss, ``func``; ``shift``
+     - +1.544; +22.664 ns
+     - +0.951; +22.595 ns
+   * - Hold at ff, both modes
+     - +0.129 ns
+     - +0.087 ns
+   * - Clock slew at typical, worst clock pin
+     - 131 ps
+     - 132 ps
+
+Power fell by 0.182 mW: the ``clk`` tree by 0.05 mW, the hold buffers by
+0.09 mW (155 against 457) and ``hclk`` by 0.04 mW. The insertion fell by
+2.22 ns at ss and the skew figure by 0.23 ns. Setup slack at ss fell by
+0.59 ns and hold slack at ff by 42 ps, both still positive, since the stage
+margins of ``rel12`` are larger. ``runs/p04_paths.txt`` holds the worst setup
+path at ss and the worst hold path at ff in each mode.
+
+Sign-off
+--------
+
+The ``--record`` run on t36 (on the working tree committed as c2cdef6),
+every group but DRC and LVS, wrote release 1.2's rows of ``runs/signoff.csv``. Its goals check also said
+that the skew row, which the run still read, was no longer needed; the row
+was taken out of ``signoff/pending`` in the same commit:
+
+.. code-block:: text
+
+           fail pending/clock_skew_ns: nothing fails under the pending row eolienne_ndc_rel12:goals:clock_skew_ns: remove the row
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL eolienne_ndc_rel12 (not signed off): 28 passed; failed: goals; not applicable: levels, faults, record; not run: drc, lvs
+
+The own checks on t36 in the working folder: ``make rel12-clock-slew``
+passes at every corner and mode (worst 0.474 ns at ss, 132 ps at a register
+at typical), ``make rel12-layout-report`` (3,584 ``clk`` clock pins six
+levels down, spread 0.421 ns at ss on its own extraction), ``make
+rel12-check-margins`` passes, ``make rel12-scan`` passes through all eight
+chains, and ``make rel12-rc-check`` gives 496 of 1,000 nets, the listed
+wire-delay miss.
