@@ -342,3 +342,13 @@ the ``clk`` mean at the registers at ss, skew sign-off's skew figure.
      - +0.710 to +1.129, +0.001 to +0.106
      - ``p03_release_1.2_layouts.rst``, ``p03_paths.txt``,
        ``release_1.2_signoff.txt``
+   * - p04 (t16 to t37)
+     - the working tree after 3e6e4b2 with the settings named in the record;
+       t36 at c2cdef6
+     - Routed, sign-off's tree groups; t36 recorded (every group but DRC and
+       LVS) and signed off in full by ``make signoff``
+     - 144.602 to 145.892
+     - 2.804 to 3.051, 0.370 to 1.595
+     - +0.308 to +1.056, -0.833 to +0.122
+     - ``p04_release_1.2_tree_balance.rst``, ``p04_paths.txt``,
+       ``release_1.2_signoff.txt``

@@ -414,3 +414,8 @@ levels down, spread 0.421 ns at ss on its own extraction), ``make
 rel12-check-margins`` passes, ``make rel12-scan`` passes through all eight
 chains, and ``make rel12-rc-check`` gives 496 of 1,000 nets, the listed
 wire-delay miss.
+
+A DRC and LVS run on t36 in the working folder passed both (LVS 11 of 11,
+DRC 3 of 3). ``make signoff`` from a clean checkout of commit 27a45f4 rebuilt
+t36 to the byte (DEF c317f7353d20...) and gave SIGNOFF PASS on it, 32 checks
+passed, with the figures above unchanged (``release_1.2_signoff.txt``).
