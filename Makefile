@@ -51,6 +51,11 @@ ECO := build/eco
 ECO_SOURCES := $(ECO)/src
 ECO_SYNTH := $(ECO)/synth
 
+# release 1.3.1 sources and synthesis
+HOLD := build/hold
+HOLD_SOURCES := $(HOLD)/src
+HOLD_SYNTH := $(HOLD)/synth
+
 include tools/tools.mk
 
 # floorplan and placement
@@ -712,3 +717,20 @@ doc/rel12_clock_tree.png: $(REL12_RESULTS)/5_route.def flow/rel12/clock_picture.
 		|| { tail -n 5 $(REL12)/clock_picture.log; exit 1; }
 	grep '^clock_picture:' $(REL12)/clock_picture.log
 	test `stat -c %s $@` -lt 300000
+
+# release 1.3.1 sources
+# The status hold is a second set of patches, applied over release 1.1's to
+# a copy of its own, from which release 1.3.1's synthesis and bench run.
+.PHONY: hold-sources
+HOLD_PATCHES := $(ECO_PATCHES) $(wildcard eco/hold_rtl.patch eco/hold_model.patch eco/hold_tb.patch)
+
+hold-sources: $(HOLD_SOURCES)/applied
+
+$(eval $(call content_stamp,hold-sources,$(HOLD_PATCHES) $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv tb/models/*.v))))
+
+$(HOLD_SOURCES)/applied: $(STAMPS)/hold-sources
+	rm -rf $(HOLD_SOURCES)
+	mkdir -p $(HOLD_SOURCES)
+	cp -r rtl model tb $(HOLD_SOURCES)/
+	for patch in $(HOLD_PATCHES); do patch -d $(HOLD_SOURCES) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	sha256sum $(HOLD_PATCHES) > $@

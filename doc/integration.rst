@@ -450,3 +450,48 @@ so their orders differ from release 1.1's: chains 0 to 6 hold 510 or 511
 flip-flops each and chain 7 holds 66, as the flow's report
 ``scan_chains.rpt`` gives them. In shift, sign-off gives +22.595 ns of setup
 slack at ss and +0.087 ns of hold slack at ff on layout t36 of run p04.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 adds the status hold in bits 3 and 2 of ``HEAD_MASK``
+(interface document, sections Head mask and Ordering). It keeps the scanner's
+reports of a masked head out of the status memory. A masked head prints
+nothing, so the scanner reports every one of its nozzles failed, and the host
+would otherwise pass those reports on as status updates.
+
+The scanner reports a line some lines after it was printed, so the hold must
+lag the mask by the same distance. A host that filtered the reports on the
+mask bits would let the reports of the last masked lines through, because
+they arrive after the mask is cleared. The host therefore sets and clears the
+hold as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event at the host
+     - ``HEAD_MASK``
+   * - The scanner reaches the first line printed with head h masked
+     - Set bit h + 2
+   * - The scanner has passed the last line printed with head h masked
+     - Clear bit h + 2
+   * - The scanner reaches the first line printed with ``LINE_BEATS`` of 256
+       or less
+     - Set bit 3
+   * - The scanner has passed the last line printed with ``LINE_BEATS`` of
+       256 or less
+     - Clear bit 3
+
+With ``LINE_BEATS`` of 256 or less head 1 has no column in the line and
+prints nothing, and the scanner reports it failed as it does a masked head,
+so head 1 is held then too whether its mask bit is set or not. Where both
+rules hold head 1, bit 3 is cleared only once the scanner has passed the last
+line of either kind.
+
+Every write of ``HEAD_MASK`` loads the mask and the hold together, so each
+write carries the hold bits still in force beside the new mask bits. A host
+that clears the mask of head 1 while the scanner still reports its masked
+lines writes 0x8, not 0. The hold stops status updates alone, and memory
+writes still load the status words of a held head. ``rst_n`` clears the hold
+as it clears the mask, so after a core reset the host writes both again,
+after its Null packet. ``hrst_n`` leaves them as they are.

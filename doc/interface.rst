@@ -258,7 +258,8 @@ Status update
 A status update writes the 4-bit status of one nozzle by a read-modify-write
 of its status word, leaving the other seven nozzles of the word as they are.
 Status bit 0 set marks the nozzle failed, and bits 3 to 1 select the split
-register that moves its ink.
+register that moves its ink. An update to a nozzle of a held head changes
+nothing (see Head mask).
 
 Registers
 ---------
@@ -295,9 +296,10 @@ Registers
        ``st_err_range`` ``[2]`` and ``st_err_head`` ``[3]``
    * - 0x11
      - ``HEAD_MASK``
-     - ``[1:0]``
+     - ``[3:0]``
      - 0
-     - Bit h set gives level 0 at every column of head h (see Head mask)
+     - Bit h set gives level 0 at every column of head h, and bit h + 2 set
+       holds the status of head h against status updates (see Head mask)
 
 A write of ``LINE_BEATS`` with a value that is odd, under 2 or over 512, and a
 write to any other address, changes nothing and sets ``st_err_range``.
@@ -366,16 +368,31 @@ drop for a column that head 1 does not print. The ink of failed columns
 neither counted there nor moved to the columns of head 0. Masking head 0 acts
 the same way in the other direction.
 
+Bits 3 and 2 hold the status of head 1 and head 0. A status update whose
+nozzle lies in a held head changes no status word. The head of a nozzle is
+bit 11 of its index, so nozzles 0 to 2,047 lie in head 0 and nozzles 2,048 to
+4,095 in head 1. The packet is consumed as any other status update, with the
+same framing rules, and the held update sets no sticky flag. Memory writes to
+the status memory are not held.
+
+The mask and the hold are independent. A held head whose mask is clear is
+printed with the status that the memory holds, and a masked head whose hold
+is clear takes every status update. The hold acts at any ``LINE_BEATS``, also
+where head 1 has no column in the line.
+
 A write of ``HEAD_MASK`` obeys the ordering rule of every register write
 (see Ordering), so a mask written between two Lines packets applies to every
-column of the later packet and to none of the earlier one. ``rst_n`` clears
-the mask, and ``hrst_n`` leaves it as it is. Because the block drops every beat
-up to the first ``px_last`` after ``rst_n`` is released, a mask write that a
-restarted source sends must follow its Null packet.
+column of the later packet and to none of the earlier one. In the same way a
+hold governs every status update after its write and none before it.
+``rst_n`` clears the mask and the hold, and ``hrst_n`` leaves both as they
+are. Because the block drops every beat up to the first ``px_last`` after
+``rst_n`` is released, a mask write that a restarted source sends must follow
+its Null packet.
 
 Release 1.0 has no head mask. Every column of both heads is printed, and the
 neighbour sum reaches across the head boundary as it does between any two
-columns.
+columns. Release 1.1 has the mask without the hold. It ignores bits 3 and 2,
+and every status update takes effect.
 
 Head drive
 ----------
@@ -420,9 +437,14 @@ one cycle. Waiting for this takes at most 12 cycles per packet.
        passed the last stage that reads the memory or register
    * - Two status updates to nozzles of one word, back to back
      - Both take effect, in stream order, since the second read waits for the
-       first write
+       first write. Where their head is held, neither does.
+   * - A write of ``HEAD_MASK`` followed at once by a status update
+     - The update is held or not by the bits just written
+   * - A status update followed at once by a write of ``HEAD_MASK``
+     - The update is held or not by the bits before the write
    * - A status update followed at once by a Lines packet
-     - The first pixel beat sees the new status
+     - The first pixel beat sees the new status, or the old one where the
+       update was held
    * - A memory write followed by a Lines packet
      - Every pixel beat sees every word written
    * - Two writes to one register or one memory word
