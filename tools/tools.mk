@@ -160,3 +160,43 @@ $(REL12_PLACED)/equivalence.json: $(REL12_PLACED)/functional.v $(REL12_PLACED)/r
 		> $(REL12_PLACED_PART)/equivalence.out 2>&1; status=$$?; \
 		grep -h 'Verdict' $(REL12_PLACED_PART)/equivalence.out; \
 		test $$status -eq 0 || { rm -f $(REL12_PLACED_PART)/equivalence.json; echo "exit $$status"; exit 1; }
+
+# synthesis of release 1.3.1, from the copy with the status hold
+$(eval $(call content_stamp,hold-synth,tools/synth.tcl constraints/func.sdc setup/dont_use.txt setup/layer_rc_kit.tcl \
+	$(MACRO_VIEWS) $(SYNTH_SOURCES) eco/rtl.patch eco/hold_rtl.patch))
+
+$(HOLD_SYNTH)/eolienne_ndc.v: $(STAMPS)/hold-synth | $(HOLD_SOURCES)/applied
+	rm -rf $(HOLD_SYNTH)
+	mkdir -p $(HOLD_SYNTH)
+	$(SYNTHESIS) tools/synth.tcl $(LANES) $(HOLD_SYNTH) $$(ls $(HOLD_SOURCES)/rtl/*.v | LC_ALL=C sort) \
+		> $(HOLD_SYNTH)/synth.log 2>&1 || { tail -n 20 $(HOLD_SYNTH)/synth.log; exit 1; }
+	grep -h '\[FLOW-040\]' $(HOLD_SYNTH)/synth.log
+
+# the changed cone of release 1.3.1 on the spare kinds alone, for area, as
+# each gate takes a spare
+$(HOLD_MAP)/mapped.v: $(HOLD_MAP)/cone.v $(HOLD_MAP)/spare_kinds.lib
+	cd $(HOLD_MAP) && $(SYNTHESIS) --top hold_cone --lib spare_kinds.lib --same-polarity --goal area --effort 4 \
+		-o mapped.v cone.v > map.log 2>&1 || { tail -n 20 map.log; exit 1; }
+	grep -h '\[FLOW-040\]' $(HOLD_MAP)/map.log
+
+# proof of release 1.3's placed netlist against release 1.1's RTL, as for
+# release 1.2's; the spares' outputs reach nothing
+REL13_PLACED := build/rel13/placed
+REL13_PLACED_PART := rel13/placed
+
+$(REL13_PLACED)/ref.v: $(REL12_PLACED)/ref.v
+	mkdir -p $(@D)
+	cp $< $@
+	cp $<.boxes $@.boxes
+
+$(REL13_PLACED)/equivalence.yaml: $(REL12_PLACED)/equivalence.yaml
+	mkdir -p $(@D)
+	sed 's#$(REL12_PLACED_PART)/#$(REL13_PLACED_PART)/#g' $< > $@
+
+$(REL13_PLACED)/equivalence.json: $(REL13_PLACED)/functional.v $(REL13_PLACED)/ref.v $(REL13_PLACED)/equivalence.yaml \
+		$(ECO_SYNTH)/eolienne_ndc.v
+	rm -f $@
+	cd $(realpath build) && $(EQUIVALENCE) --config $(REL13_PLACED_PART)/equivalence.yaml \
+		> $(REL13_PLACED_PART)/equivalence.out 2>&1; status=$$?; \
+		grep -h 'Verdict' $(REL13_PLACED_PART)/equivalence.out; \
+		test $$status -eq 0 || { rm -f $(REL13_PLACED_PART)/equivalence.json; echo "exit $$status"; exit 1; }
