@@ -13,7 +13,7 @@ The reference model (``model/ndc_model.sv``) holds the memories and
 registers, parses packets with every framing rule, computes the curve, window,
 gain, clamp and level arithmetic, packs head words and applies the reset
 rules. It predicts every head word and every sticky flag. Its own test
-(``model/ndc_model_test.sv``) checks 81 hand-worked cases.
+(``model/ndc_model_test.sv``) checks 81 hand-worked cases of release 1.0.
 
 The bench (``tb/eolienne_ndc_tb.sv``) drives the pixel stream and
 ``hd_ready``, runs ``clk`` at the period that sign-off passes and ``hclk`` at
@@ -271,6 +271,74 @@ lines at 100% and branches at 99.4%.
    * - Test pin of lane 0's stage clock gate stuck at 0
      - Set aside by the command's rule for test pins, because ``scan_en`` is
        held low in functional use. It shows only in scan shift.
+
+Status hold
+-----------
+
+Release 1.3.1 adds the status hold, bits 3 and 2 of ``HEAD_MASK``. Its RTL,
+model and bench are those of release 1.1 with the patches
+``eco/hold_rtl.patch``, ``eco/hold_model.patch`` and ``eco/hold_tb.patch``
+applied on top by ``make hold-sources``, and
+``signoff/eolienne_ndc_rel13_eco.toml`` runs them. The model gains the two
+hold bits, loaded by every write of ``HEAD_MASK`` and cleared by ``rst_n``,
+and drops a status update to a held head. Its own test adds 15 hand-worked
+cases (125 in all).
+
+The bench gains the test ``hold``, which shares the run ``mask`` (sign-off
+allows twelve runs). Identity curves, contone 80, zero thresholds and strong
+splits leave a column at level 0 unless the ink of a failed neighbour reaches
+it, so each line shows which nozzles are failed, and each group of checks
+starts from a freshly loaded status memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Content
+   * - Hold by head
+     - Updates to nozzles 2,047 and 2,048 with head 0 held, head 1 held,
+       both and neither
+   * - Ordering
+     - A hold written directly after an update and directly before one, two
+       updates to one word back to back under the other head's hold and under
+       their own, and a held update between two that land
+   * - Hold and mask
+     - The mask cleared with the hold still set, then the hold cleared, on
+       each head, and the mask alone holding nothing; the Lines packets that
+       read the status are sent with the mask clear
+   * - Line length
+     - ``LINE_BEATS`` of 256 with head 1 held
+   * - Framing and memory
+     - A held update without ``px_last``, consumed as before, and a memory
+       write to the status memory that lands in a held head
+   * - Resets
+     - The hold kept over ``hrst_n``, a core reset at 12 points across a held
+       update, and the hold cleared by ``rst_n``
+
+Every part also checks that no sticky flag is set. The test was run against
+the release 1.1 RTL with the release 1.3.1 model and bench and fails there
+with 20 errors (run record ``runs/hold_test_release_rtl.txt``). With the
+patched RTL, ``signoff run signoff/eolienne_ndc_rel13_eco.toml --only
+lock,design,bench,coverage,mutants`` passes: 12 runs, lines 419 of 419,
+branches 170 of 171 (the FIFO clear's ``else`` as above), mutants 28 of 30
+and 19 of 20. The survivors are the release 1.0 ones. No mutant of the main
+draw, nor of the draws with ``--seed 2`` and ``--seed 3``, falls in the hold
+logic, so mutants of it were written into ``ndc_config.v`` by hand. All seven
+of the hold logic (head select, bit slice, reset, line length) are caught, one
+that blocks status memory writes while held only by the memory part. A
+``busy`` that keeps its value through reset is caught by the ``st_idle``
+check. The draw with ``--seed 2`` leaves ``busy`` out of the reset, which
+survives; it is taken to change no output, since ``busy`` clears on the first
+edge in reset and ``merge`` is held in it, but that was not proved. The same
+draw leaves a survivor in the tile memory wrapper (``we0`` stuck at 0 in
+``read_pending0``), which was not analysed.
+
+Known gaps of the test: head 1 is exercised on nozzles 2,048 to 2,063 only
+(nozzle 4,095 is never updated under a hold), a hold written directly after
+an update cannot take effect early in this RTL, since the next header waits
+for the update's write, and a core reset before the update's write loses the
+update in release 1.1 too, so only 3 of the 12 reset points tell the two
+releases apart.
 
 Not verified
 ------------
