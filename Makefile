@@ -55,6 +55,7 @@ ECO_SYNTH := $(ECO)/synth
 HOLD := build/hold
 HOLD_SOURCES := $(HOLD)/src
 HOLD_SYNTH := $(HOLD)/synth
+HOLD_MAP := $(HOLD)/map
 
 include tools/tools.mk
 
@@ -734,3 +735,334 @@ $(HOLD_SOURCES)/applied: $(STAMPS)/hold-sources
 	cp -r rtl model tb $(HOLD_SOURCES)/
 	for patch in $(HOLD_PATCHES); do patch -d $(HOLD_SOURCES) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	sha256sum $(HOLD_PATCHES) > $@
+
+# release 1.3
+# A new layout of release 1.1's function under the flow variant rel13:
+# release 1.2's flow with groups of spare cells.
+.PHONY: rel13-place rel13-cts rel13-grt rel13-route rel13-final
+REL13 := build/rel13
+REL13_VARIANT := rel13
+REL13_RESULTS := $(FLOW_WORK)/results/sky130hd/eolienne_ndc/$(REL13_VARIANT)
+REL13_REPORTS := $(FLOW_WORK)/reports/sky130hd/eolienne_ndc/$(REL13_VARIANT)
+REL13_INPUTS := $(REL12_INPUTS) flow/rel13/config.mk $(filter-out flow/rel13/spare_picture.tcl,$(wildcard flow/rel13/*.tcl))
+REL13_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(REL13_VARIANT) FLOW_CONFIG=flow/rel13/config.mk \
+	FLOW_NETLIST=$(ECO_SYNTH)/eolienne_ndc.v FLOW_STAMP=flow-$(REL13_VARIANT) FLOW_VARIANT_INPUTS="$(REL13_INPUTS)" \
+	LAYOUT_PICTURE=doc/rel13_layout.png
+
+rel13-place: eco-sources
+	$(REL13_MAKE) place
+
+rel13-cts: eco-sources
+	$(REL13_MAKE) cts
+
+rel13-grt: eco-sources
+	$(REL13_MAKE) grt
+
+rel13-route: eco-sources
+	$(REL13_MAKE) route
+
+rel13-final: eco-sources
+	$(REL13_MAKE) final
+
+# release 1.3.1: the status hold as a metal-only ECO on release 1.3
+# The changed registers' cones are found as for release 1.1 and mapped onto
+# the spare kinds alone. The edit takes free spares for every gate and new
+# register and changes only connections; each pin that leaves a net loses
+# its branch, the new wiring is routed on met1 to met3 with every other net
+# held, and the routed nets are spliced back into the released layout.
+.PHONY: hold hold-plan hold-edit hold-layout hold-masks
+HOLD_VARIANT := hold
+HOLD_RESULTS := $(FLOW_WORK)/results/sky130hd/eolienne_ndc/$(HOLD_VARIANT)
+HOLD_REPORTS := $(FLOW_WORK)/reports/sky130hd/eolienne_ndc/$(HOLD_VARIANT)
+HOLD_KINDS := inv_2 nand2_2 nor2_2 a21oi_2 o21ai_2 mux2_2 buf_4
+HOLD_EDIT_ENV = HOLD_START=$(REL13_RESULTS)/6_final.odb HOLD_MAP=$(HOLD_MAP) HOLD_OUT_DEF=$(HOLD)/edit/edit.def \
+	HOLD_CUTS=$(HOLD)/edit/cuts.txt HOLD_NETS=$(HOLD)/edit/nets.txt HOLD_GAINS=$(HOLD)/edit/gains.txt HOLD_REPORT=$(HOLD)/edit/edit.rpt \
+	HOLD_CHAINS=$(HOLD)/edit/scan_chains.rpt HOLD_CELLS=$(HOLD)/edit/cells.txt
+HOLD_ROUTE_ENV = HOLD_LEFS="$(FLOW_LEFS)" HOLD_DEF=$(HOLD)/edit/cut.def HOLD_NETS=$(HOLD)/edit/route.txt HOLD_GAINS=$(HOLD)/edit/gains.txt \
+	HOLD_GUIDES=$(HOLD)/route/route.guide HOLD_CONGESTION=$(HOLD)/route/congestion.rpt HOLD_DRC=$(HOLD)/route/drc.rpt \
+	HOLD_ANTENNAS=$(HOLD)/route/antennas.rpt HOLD_ROUTED=$(HOLD)/route/routed.def
+
+hold: $(HOLD_RESULTS)/6_final.def $(HOLD_RESULTS)/6_final.gds
+
+hold-plan: $(HOLD_MAP)/gates.json
+
+hold-edit: $(HOLD)/route/spliced.def
+
+hold-layout: $(HOLD_RESULTS)/6_final.def
+
+$(eval $(call content_stamp,hold-plan,$(ECO_SYNTH)/eolienne_ndc.v $(HOLD_SYNTH)/eolienne_ndc.v eco/cone_diff.py \
+	eco/hold/spare_map.py))
+
+$(HOLD)/plan/plan.json: $(STAMPS)/hold-plan
+	mkdir -p $(@D)
+	python3 eco/cone_diff.py $(ECO_SYNTH)/eolienne_ndc.v $(HOLD_SYNTH)/eolienne_ndc.v $(HOLD)/plan/plan $(ECO_LIBERTY) \
+		> $(HOLD)/plan/plan.log || { cat $(HOLD)/plan/plan.log; exit 1; }
+	cat $(HOLD)/plan/plan.log
+
+$(HOLD_MAP)/cone.json $(HOLD_MAP)/cone.tcl $(HOLD_MAP)/cone.v &: $(HOLD)/plan/plan.json
+	python3 eco/hold/spare_map.py cone $< $(HOLD_SYNTH)/eolienne_ndc.v $(HOLD_MAP) $(ECO_LIBERTY)
+
+$(HOLD_MAP)/spare_kinds.lib: eco/hold/spare_map.py
+	mkdir -p $(@D)
+	python3 eco/hold/spare_map.py library $(SLOW_LIBERTY) $@ $(HOLD_KINDS)
+
+$(HOLD_MAP)/gates.json $(HOLD_MAP)/gates.tcl &: $(HOLD_MAP)/mapped.v
+	python3 eco/hold/spare_map.py gates $(HOLD_MAP) $< $(HOLD_MAP)/spare_kinds.lib
+
+$(eval $(call content_stamp,hold-edit,$(HOLD_MAP)/gates.tcl $(HOLD_MAP)/cone.tcl $(REL13_RESULTS)/6_final.def \
+	eco/hold/edit.tcl eco/hold/route.tcl eco/hold/def_wires.py eco/hold/kept_wires.py $(MACRO_VIEWS)))
+
+# Each round edits, cuts and routes anew; a spare under a routing violation
+# that the router could not clear is set aside for the next round.
+HOLD_ROUNDS := 3
+
+$(HOLD)/route/spliced.def: $(STAMPS)/hold-edit
+	rm -rf $(HOLD)/edit $(HOLD)/route $(HOLD)/rounds
+	mkdir -p $(HOLD)/rounds
+	: > $(HOLD)/rounds/avoid.txt
+	for round in $$(seq 1 $(HOLD_ROUNDS)); do \
+		rm -rf $(HOLD)/edit $(HOLD)/route; mkdir -p $(HOLD)/edit $(HOLD)/route; \
+		: > $(HOLD)/rounds/shut.txt; \
+		if $(MAKE) --no-print-directory hold-round HOLD_AVOID=$(abspath $(HOLD)/rounds/avoid.txt) \
+				HOLD_SHUT=$(abspath $(HOLD)/rounds/shut.txt) > $(HOLD)/rounds/round_$$round.log 2>&1; then \
+			grep -h '^hold_edit:\|^hold_route:\|^def_wires: net\|^kept_wires' $(HOLD)/rounds/round_$$round.log \
+				| sed "s/^/round $$round: /"; \
+			mv $(HOLD)/route/spliced.def.part $@; exit 0; \
+		fi; \
+		tail -n 3 $(HOLD)/rounds/round_$$round.log | sed "s/^/round $$round: /"; \
+		test -s $(HOLD)/rounds/shut.txt || exit 1; \
+		cat $(HOLD)/rounds/shut.txt >> $(HOLD)/rounds/avoid.txt; \
+	done; \
+	echo "hold: routing faults left after $(HOLD_ROUNDS) rounds"; exit 1
+
+.PHONY: hold-round
+hold-round:
+	$(HOLD_EDIT_ENV) $(FLOW_SCRIPT_RUN) eco/hold/edit.tcl > $(HOLD)/edit/edit.log 2>&1 \
+		|| { tail -n 5 $(HOLD)/edit/edit.log; exit 1; }
+	grep -h '^hold_edit:' $(HOLD)/edit/edit.log
+	python3 eco/hold/def_wires.py cut $(HOLD)/edit/edit.def $(HOLD)/edit/cuts.txt $(HOLD)/edit/cut.def \
+		$(HOLD)/edit/cut.rpt $(HOLD)/edit/join.txt
+	cat $(HOLD)/edit/join.txt $(HOLD)/edit/nets.txt | awk 'NF && !seen[$$2]++' > $(HOLD)/edit/route.txt
+	grep -v '^rewire ' $(HOLD)/edit/route.txt > $(HOLD)/route/first.txt
+	grep '^rewire ' $(HOLD)/edit/route.txt > $(HOLD)/route/second.txt || true
+	$(HOLD_ROUTE_ENV) HOLD_NETS=$(HOLD)/route/first.txt HOLD_LATER=$(HOLD)/route/second.txt \
+		$(FLOW_SCRIPT_RUN) eco/hold/route.tcl > $(HOLD)/route/route.log 2>&1 \
+		|| { tail -n 5 $(HOLD)/route/route.log; exit 1; }
+	grep -h '^hold_route:' $(HOLD)/route/route.log
+	python3 eco/hold/def_wires.py splice $(HOLD)/edit/cut.def $(HOLD)/route/routed.def $(HOLD)/route/first.txt \
+		$(HOLD)/route/first.def
+	if [ -s $(HOLD)/route/second.txt ]; then \
+		$(HOLD_ROUTE_ENV) HOLD_DEF=$(HOLD)/route/first.def HOLD_NETS=$(HOLD)/route/second.txt \
+			HOLD_ROUTED=$(HOLD)/route/routed_second.def HOLD_DRC=$(HOLD)/route/drc_second.rpt \
+			HOLD_GUIDES=$(HOLD)/route/second.guide $(FLOW_SCRIPT_RUN) eco/hold/route.tcl \
+			> $(HOLD)/route/route_second.log 2>&1 || { tail -n 5 $(HOLD)/route/route_second.log; exit 1; }; \
+		grep -h '^hold_route:' $(HOLD)/route/route_second.log; \
+		python3 eco/hold/def_wires.py splice $(HOLD)/route/first.def $(HOLD)/route/routed_second.def \
+			$(HOLD)/route/second.txt $(HOLD)/route/spliced.def.part || exit 1; \
+	else \
+		cp $(HOLD)/route/first.def $(HOLD)/route/spliced.def.part; \
+	fi
+	python3 eco/hold/kept_wires.py $(REL13_RESULTS)/6_final.def $(HOLD)/edit/cut.def $(HOLD)/route/spliced.def.part \
+		$(HOLD)/edit/route.txt $(HOLD)/route/kept_wires.rpt
+
+$(HOLD_RESULTS)/6_final.def: $(HOLD)/route/spliced.def eco/write_layout.tcl
+	rm -rf $(HOLD_RESULTS)
+	mkdir -p $(HOLD_RESULTS) $(FLOW_WORK)/logs/sky130hd/eolienne_ndc/$(HOLD_VARIANT)
+	cp $< $@
+	ECO_LEFS="$(FLOW_LEFS)" ECO_DEF=$@ ECO_OUT=$(HOLD_RESULTS)/6_final.odb $(FLOW_SCRIPT_RUN) eco/write_layout.tcl \
+		> $(HOLD)/write_layout.log 2>&1 || { tail -n 5 $(HOLD)/write_layout.log; exit 1; }
+	cp $(REL13_RESULTS)/6_final.sdc $(HOLD_RESULTS)/6_final.sdc
+
+$(HOLD_RESULTS)/6_1_merged.gds: $(HOLD_RESULTS)/6_final.def $(FLOW_LAYERS)
+	$(FLOW_MAKE) FLOW_VARIANT=$(HOLD_VARIANT) KLAYOUT_TECH_FILE=$(FLOW_LAYERS) do-klayout_tech do-klayout do-gds-merged
+
+$(HOLD_RESULTS)/6_final.gds: $(HOLD_RESULTS)/6_1_merged.gds flow/pin_shapes.py
+	klayout -b -r flow/pin_shapes.py -rd input=$< -rd output=$(@:.gds=.part.gds)
+	mv $(@:.gds=.part.gds) $@
+
+# placement checks, proof and early sign-off of release 1.3, with the spare
+# inventory on the placed design
+.PHONY: rel13-ci-flow rel13-check-floorplan rel13-check-placed rel13-equivalence-placed rel13-signoff-early \
+	rel13-spares rel13-spares-placed
+
+$(REL13_PLACED)/eolienne_ndc.v $(REL13_PLACED)/functional.v &: $(REL13_RESULTS)/3_place.odb flow/write_netlist.tcl
+	mkdir -p $(REL13_PLACED)
+	FLOW_ODB=$< FLOW_NETLIST=$(REL13_PLACED)/eolienne_ndc.v FLOW_FUNCTIONAL_NETLIST=$(REL13_PLACED)/functional.v \
+		$(FLOW_SCRIPT_RUN) flow/write_netlist.tcl
+
+rel13-check-floorplan: $(FLOW_RESULTS)/3_place.def
+	$(REL13_MAKE) check-floorplan CHECK_MACROS_FROM=$(abspath $(FLOW_RESULTS)/3_place.def)
+
+rel13-check-placed:
+	$(REL13_MAKE) check-placed PLACED_DIR=$(REL13_PLACED)
+
+rel13-equivalence-placed: $(REL13_PLACED)/equivalence.json
+
+rel13-signoff-early:
+	signoff run signoff/eolienne_ndc_rel13.toml --early $(REL13_RESULTS)/3_place.def --out build/signoff/rel13_early -j 4
+
+# the spare inventory, on the placed and on the routed design
+SPARE_RUN = openroad -exit -no_init -threads 4 scripts/spare_inventory.tcl
+
+rel13-spares-placed: rel13-place
+	mkdir -p $(REL13)
+	SPARE_DEF=$(REL13_RESULTS)/3_place.def SPARE_LEFS="$(FLOW_LEFS)" SPARE_REPORT=$(REL13)/spares_placed.txt \
+		$(SPARE_RUN) > $(REL13)/spares_placed.log 2>&1; status=$$?; \
+		grep -h '^spare_inventory:\|^PASS\|^FAIL\|^Error' $(REL13)/spares_placed.log; exit $$status
+
+rel13-spares: $(REL13_RESULTS)/6_final.def
+	mkdir -p $(REL13)
+	SPARE_DEF=$< SPARE_LEFS="$(FLOW_LEFS)" SPARE_REPORT=$(REL13)/spares.txt \
+		$(SPARE_RUN) > $(REL13)/spares.log 2>&1; status=$$?; \
+		grep -h '^spare_inventory:\|^PASS\|^FAIL\|^Error' $(REL13)/spares.log; exit $$status
+
+rel13-ci-flow: eco-sources
+	$(MAKE) --no-print-directory place rel13-place
+	status=0; \
+	for target in rel13-check-floorplan rel13-check-placed rel13-spares-placed rel13-equivalence-placed \
+			rel13-signoff-early; do \
+		$(MAKE) --no-print-directory $$target || { echo "rel13-ci-flow: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# own checks, margins, hand-off views and pictures of release 1.3
+.PHONY: rel13-clock-slew rel13-layout-report rel13-clock-breakdown rel13-rc-check rel13-scan rel13-stage-slack \
+	rel13-check-margins rel13-views rel13-views-report rel13-views-refresh rel13-pictures
+REL13_SUB = $(REL13_MAKE) LAYOUT_CHECKS=$(abspath $(REL13))/checks
+REL13_VIEWS := views/1.3
+REL13_POWER ?= build/signoff/eolienne_ndc_rel13/power/instances.tsv
+
+rel13-clock-slew:
+	$(REL13_SUB) clock-slew
+
+rel13-layout-report:
+	$(REL13_SUB) layout-report
+
+rel13-clock-breakdown:
+	$(REL13_SUB) BREAKDOWN_POWER=$(abspath $(REL13_POWER)) clock-breakdown
+
+rel13-rc-check: $(REL13_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory rc-check RC_DEF=$< RC_WORK=$(REL13)/rcfit
+
+rel13-scan: $(REL13_RESULTS)/6_final.def
+	tests/scan/run.sh --def $< --report $(REL13_REPORTS)/scan_chains.rpt --build $(REL13)/scan
+
+rel13-stage-slack:
+	$(REL13_MAKE) MARGIN_WORK=$(abspath $(REL13))/margins stage-slack
+
+rel13-check-margins:
+	$(REL13_MAKE) MARGIN_WORK=$(abspath $(REL13))/margins MARGIN_SHEET=setup/margins_rel12.txt check-margins
+
+rel13-views:
+	$(REL13_SUB) VIEWS=$(abspath $(REL13))/views SCAN_CHAINS=$(REL13_REPORTS)/scan_chains.rpt views
+
+rel13-views-report:
+	$(REL13_SUB) VIEWS=$(abspath $(REL13))/views SCAN_CHAINS=$(REL13_REPORTS)/scan_chains.rpt views-report
+
+rel13-views-refresh:
+	mkdir -p $(REL13_VIEWS)
+	cp $(foreach corner,$(LAYOUT_CORNERS),$(REL13)/views/eolienne_ndc_$(corner).lib) $(REL13_VIEWS)/
+
+# the spare groups, free and used, over the routed block
+rel13-pictures: doc/rel13_spares.png
+
+doc/rel13_spares.png: $(REL13_RESULTS)/5_route.def flow/rel13/spare_picture.tcl
+	mkdir -p $(REL13)
+	SPARE_LEFS="$(FLOW_LEFS)" SPARE_DEF=$< SPARE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -threads 4 -gui -exit -no_init flow/rel13/spare_picture.tcl > $(REL13)/spare_picture.log 2>&1 \
+		|| { tail -n 5 $(REL13)/spare_picture.log; exit 1; }
+	test `stat -c %s $@` -lt 300000
+
+# own checks and hand-off views of release 1.3.1
+# The clock checks run again, since the ECO adds two clock sinks; the stage
+# margins do not apply to an ECO.
+.PHONY: hold-clock-slew hold-layout-report hold-clock-breakdown hold-rc-check hold-scan hold-four-state hold-latency \
+	hold-spares hold-views hold-views-report hold-views-refresh hold-pictures
+HOLD_SUB = $(MAKE) --no-print-directory LAYOUT_RESULTS=$(HOLD_RESULTS) LAYOUT_CHECKS=$(HOLD)/checks
+HOLD_VIEWS := views/1.3.1
+
+hold-clock-slew:
+	$(HOLD_SUB) clock-slew
+
+hold-layout-report:
+	$(HOLD_SUB) layout-report
+
+hold-clock-breakdown:
+	$(HOLD_SUB) BREAKDOWN_POWER=build/signoff/eolienne_ndc_rel13_eco/power/instances.tsv clock-breakdown
+
+hold-rc-check: $(HOLD_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory rc-check RC_DEF=$< RC_WORK=$(HOLD)/rcfit
+
+hold-scan: $(HOLD_RESULTS)/6_final.def
+	tests/scan/run.sh --def $< --report $(HOLD)/edit/scan_chains.rpt --build $(HOLD)/scan
+
+hold-four-state: hold-sources $(HOLD_SYNTH)/eolienne_ndc.v
+	DESIGN_JSON=design_hold.json FOUR_STATE_NETLIST=$(HOLD_SYNTH)/eolienne_ndc.v FOUR_STATE_BUILD=$(HOLD)/four_state \
+		tools/four_state.sh rtl synth
+
+hold-latency: hold-sources
+	DESIGN_JSON=design_hold.json LATENCY_BUILD=$(HOLD)/latency tests/latency/run.sh
+
+hold-spares: $(HOLD_RESULTS)/6_final.def
+	SPARE_DEF=$< SPARE_LEFS="$(FLOW_LEFS)" SPARE_REPORT=$(HOLD)/spares.txt \
+		$(SPARE_RUN) > $(HOLD)/spares.log 2>&1; status=$$?; \
+		grep -h '^spare_inventory:\|^PASS\|^FAIL\|^Error' $(HOLD)/spares.log; exit $$status
+
+hold-views:
+	$(HOLD_SUB) VIEWS=$(abspath $(HOLD))/views SCAN_CHAINS=$(HOLD)/edit/scan_chains.rpt views
+
+hold-views-report:
+	$(HOLD_SUB) VIEWS=$(abspath $(HOLD))/views SCAN_CHAINS=$(HOLD)/edit/scan_chains.rpt views-report
+
+hold-views-refresh:
+	mkdir -p $(HOLD_VIEWS)
+	cp $(foreach corner,$(LAYOUT_CORNERS),$(HOLD)/views/eolienne_ndc_$(corner).lib) $(HOLD_VIEWS)/
+
+# the used spares with the new nets, before any later change
+hold-pictures: doc/hold_eco.png
+
+doc/hold_eco.png: $(HOLD)/route/spliced.def eco/hold/picture.tcl
+	HOLD_LEFS="$(FLOW_LEFS)" HOLD_DEF=$< HOLD_CELLS=$(HOLD)/edit/cells.txt HOLD_NETS=$(HOLD)/edit/nets.txt \
+		HOLD_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -threads 4 -gui -exit -no_init eco/hold/picture.tcl \
+		> $(HOLD)/picture.log 2>&1 || { tail -n 5 $(HOLD)/picture.log; exit 1; }
+	test `stat -c %s $@` -lt 300000
+
+# layers whose shapes the ECO changed, the masks to be made again
+hold-masks: $(HOLD)/masks.txt
+
+$(HOLD)/masks.txt: $(HOLD_RESULTS)/6_final.gds $(REL13_RESULTS)/6_final.gds eco/hold/mask_diff.py
+	klayout -b -r eco/hold/mask_diff.py -rd before=$(REL13_RESULTS)/6_final.gds -rd after=$< -rd report=$@.part \
+		| tee $(HOLD)/masks.log
+	mv $@.part $@
+
+# the spare inventory and the placed checks must fail on a bad input: a
+# free spare output shut in by another net's met1, and a functional
+# register's clock pin on an undriven net beside a spare flop's
+.PHONY: rel13-spares-fault rel13-check-placed-fault
+
+rel13-spares-fault: $(REL13_RESULTS)/6_final.def
+	mkdir -p $(REL13)
+	CASE_DEF=$< CASE_LEFS="$(FLOW_LEFS)" CASE_OUT=$(REL13)/spare_pin_covered.def \
+		openroad -exit -no_init tests/cases/spare_pin_covered.tcl > $(REL13)/spare_pin_covered.log 2>&1 \
+		|| { tail -n 5 $(REL13)/spare_pin_covered.log; exit 1; }
+	SPARE_DEF=$(REL13)/spare_pin_covered.def SPARE_LEFS="$(FLOW_LEFS)" SPARE_REPORT=$(REL13)/spares_fault.txt \
+		$(SPARE_RUN) > $(REL13)/spares_fault.log 2>&1; status=$$?; \
+		grep -h '^PASS\|^FAIL' $(REL13)/spares_fault.log; \
+		if [ $$status -eq 0 ]; then echo "rel13-spares-fault: the inventory passed a bad input"; exit 1; fi; \
+		grep -q '^FAIL spare_inventory: 1 free pins without a usable access spot: {spare_1_inv_2_1/Y' \
+			$(REL13)/spares_fault.log || { echo "rel13-spares-fault: the inventory failed, but not on the pin"; exit 1; }
+	@echo "rel13-spares-fault: the inventory fails on the shut-in pin, as it must"
+
+rel13-check-placed-fault: $(REL13_RESULTS)/3_place.def
+	mkdir -p $(REL13)
+	CASE_DEF=$< CASE_LEFS="$(FLOW_LEFS)" CASE_OUT=$(REL13)/placed_unclocked.def \
+		openroad -exit -no_init tests/cases/placed_unclocked_register.tcl > $(REL13)/placed_unclocked.log 2>&1 \
+		|| { tail -n 5 $(REL13)/placed_unclocked.log; exit 1; }
+	CHECK_DEF=$(REL13)/placed_unclocked.def CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(PLACED_LIBERTY)" \
+		CHECK_SDC=constraints/func.sdc openroad -exit -no_init scripts/check_placed.tcl \
+		> $(REL13)/check_placed_fault.log 2>&1; status=$$?; \
+		grep -h '^PASS\|^FAIL\|^note' $(REL13)/check_placed_fault.log; \
+		if [ $$status -eq 0 ]; then echo "rel13-check-placed-fault: the check passed a bad input"; exit 1; fi; \
+		grep -q '^FAIL register_clocks: 1 clock pins without a clock: {u_window' $(REL13)/check_placed_fault.log \
+			|| { echo "rel13-check-placed-fault: the check failed, but not on the functional register"; exit 1; }
+	@echo "rel13-check-placed-fault: the placed check fails on the functional register alone, as it must"

@@ -106,9 +106,21 @@ foreach kind $kinds {
   set misses($kind) {}
   set passed($kind) {}
 }
+# the spare groups' flops have their clock pins tied low and no spare pin
+# is timed, so spare cells, known by their names, are left out of the
+# verdict and counted in a note
+set spare_pins [dict create]
 dict for {class names} $findings {
   if {[llength $names] != $expected($class)} {
     lappend misses(other) "$class: $expected($class) announced, [llength $names] listed"
+  }
+  set spares [lsearch -all -inline -glob $names spare_*]
+  if {[llength $spares] > 0} {
+    dict set spare_pins $class [llength $spares]
+    set names [lsearch -all -inline -not -glob $names spare_*]
+    if {[llength $names] == 0} {
+      continue
+    }
   }
   if {[regexp {^unconstrained endpoints?$} $class]} {
     set misses(unconstrained_endpoints) $names
@@ -136,6 +148,8 @@ dict for {class names} $findings {
     lappend misses(other) "$class: [lrange $names 0 3]"
   }
 }
+puts "note spares: [tcl::mathop::+ 0 {*}[dict values $spare_pins]] pins of spare cells left out\
+  ([join [lmap {class count} $spare_pins {format "%d %s" $count $class}] {, }])"
 verdict [expr {[llength $misses(unconstrained_endpoints)] == 0}] unconstrained_endpoints \
   "[llength $misses(unconstrained_endpoints)] endpoints: [lrange $misses(unconstrained_endpoints) 0 7]"
 verdict [expr {[llength $misses(no_input_delay)] == 0}] input_delays \

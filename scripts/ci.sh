@@ -44,5 +44,16 @@ step eco_four_state make eco-four-state
 step rel12_function signoff run signoff/eolienne_ndc_rel12.toml --only lock,design,bench --out build/signoff/ci_rel12 -j 8
 step rel12_flow make rel12-ci-flow
 
+# release 1.3: the same design and bench under its own configuration, and
+# its flow through placement with spares, with the floorplan, placed-design,
+# spare inventory and proof checks and the early sign-off
+step rel13_function signoff run signoff/eolienne_ndc_rel13.toml --only lock,design,bench --out build/signoff/ci_rel13 -j 8
+step rel13_flow make rel13-ci-flow
+
+# release 1.3.1: the status hold's design and bench
+step hold_function bash -c 'make --no-print-directory hold-sources && signoff run signoff/eolienne_ndc_rel13_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_hold -j 8'
+step hold_latency make hold-latency
+step hold_four_state make hold-four-state
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

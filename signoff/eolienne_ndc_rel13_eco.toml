@@ -139,3 +139,59 @@ reason = "the chains are stitched after global placement, and functional use hol
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the memories' views give these pins a 0.04 ns transition limit that no cell of the library can drive; they are held to the constraints' 1.2 ns data limit instead"
+
+# what release 1.3.1 keeps of release 1.3's layout: every cell and fill in
+# its place, the clock tree, the pins and the outline, and the masks of met4
+# and above
+[frozen]
+start = "$released/6_final.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["met4", "via3", "via4", "met5"]
+# the two spare flops that hold the status hold, new sinks of the clk tree
+except = ["spare_14_sdfrtp_1_1", "spare_142_sdfrtp_1_1"]
+reason = "release 1.3.1 is a metal-only ECO: spare cells already placed take the status hold by new wires and vias on met1 to met3, and the two spare flops that hold it become clk sinks"
+
+# the ECO's own bounds, written from the edit's plan before the first run
+# that judges them: no cell changes, and the 17 nets whose pins change (6
+# new, 8 that gain pins, 5 that lose them, 2 of those both)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 17
+
+# outline, frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 3710.08
+max = 3710.08
+
+[[goal]]
+figure = "die_height_um"
+min = 1855.04
+max = 1855.04
+
+# hand-off views of release 1.3.1
+# The abstract is release 1.1's to the byte; the timing models are release
+# 1.3.1's own.
+[[rebuilt]]
+committed = "views/1.1/eolienne_ndc.lef"
+built = "build/hold/views/eolienne_ndc.lef"
+
+[[rebuilt]]
+committed = "views/1.3.1/eolienne_ndc_*.lib"
+built = "build/hold/views/eolienne_ndc_*.lib"

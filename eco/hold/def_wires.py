@@ -613,6 +613,22 @@ def cut_net(layout, net, losses, found_pins, held=()):
                 elif shape.kind == 'via' and above in (shape.layers[0], shape.layers[2]) and box[0] != 'li1' \
                         and inside(shape.a, box[1:]):
                     over.add(id(edge))
+    for inst, pin, boxes in losses:
+        for box in boxes:
+            if box[0] not in ('li1', 'met1'):
+                continue
+            above = 'met1' if box[0] == 'li1' else box[0]
+            for node, patches in graph.patches.items():
+                edges = graph.incident.get(node, [])
+                if edges and all(id(edge) in removed for edge in edges):
+                    continue
+                for patch in patches:
+                    if patch.kind == 'rect' and patch.layer == above and patch.pieces is not None \
+                            and overlaps(patch_box(patch), box[1:]):
+                        if not changeable(patch):
+                            raise WireError(f'net {name}: clearing {inst} {pin} would take the {patch.where()}')
+                        patch.pieces = None
+                        SPLIT.add(name)
     if over:
         SPLIT.add(name)
         removed |= over

@@ -152,7 +152,18 @@ proc is_free {inst group} {
   return 1
 }
 
+# spares that an earlier round's router could not reach are set aside
 set taken {}
+if {[info exists ::env(HOLD_AVOID)] && [file exists $::env(HOLD_AVOID)]} {
+  set handle [open $::env(HOLD_AVOID)]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    if {$name ne "" && [set inst [$block findInst $name]] != "NULL"} {
+      lappend taken $inst
+      note "spare $name set aside"
+    }
+  }
+  close $handle
+}
 proc take_spare {kind groups} {
   global spares taken
   foreach group $groups {

@@ -58,6 +58,21 @@ foreach line [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 
+# nets that a later session routes again whole lose their cut wiring now,
+# so that it shuts in no pin of this session
+set later {}
+if {[info exists ::env(HOLD_LATER)]} {
+  set handle [open $::env(HOLD_LATER)]
+  set later [lmap line [split [string trim [read $handle]] "\n"] {lindex [regexp -all -inline {\S+} $line] 1}]
+  close $handle
+}
+foreach name $later {
+  set wire [[$block findNet $name] getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
 # nets routed again from nothing
 foreach name $rewired {
   set wire [[$block findNet $name] getWire]
@@ -195,17 +210,26 @@ set handle [open $::env(HOLD_DRC)]
 set text [read $handle]
 close $handle
 # violations on nets that a later session routes again whole are theirs
-set later {}
-if {[info exists ::env(HOLD_LATER)]} {
-  set handle [open $::env(HOLD_LATER)]
-  set later [lmap line [split [string trim [read $handle]] "\n"] {lindex [regexp -all -inline {\S+} $line] 1}]
-  close $handle
-}
 set faults 0
 set deferred 0
+set shut {}
+set dbu [$block getDbUnitsPerMicron]
+set spares [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]
 foreach entry [lrange [split [string map [list "violation type" \x01] $text] \x01] 1 end] {
-  if {![regexp {srcs:([^\n]*)} $entry -> sources]} {
+  if {![regexp {srcs:([^\n]*)} $entry -> sources]
+      || ![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $entry -> vx0 vy0 vx1 vy1]} {
     error "cannot read a violation of $::env(HOLD_DRC): [string range $entry 0 200]"
+  }
+  # spares under a violation, for the next round to set aside
+  set ax0 [expr {int($vx0 * $dbu) - 1000}]
+  set ay0 [expr {int($vy0 * $dbu) - 1000}]
+  set ax1 [expr {int($vx1 * $dbu) + 1000}]
+  set ay1 [expr {int($vy1 * $dbu) + 1000}]
+  foreach inst $spares {
+    set box [$inst getBBox]
+    if {[$box xMin] < $ax1 && [$box xMax] > $ax0 && [$box yMin] < $ay1 && [$box yMax] > $ay0} {
+      lappend shut [$inst getName]
+    }
   }
   set nets [lmap source [regexp -all -inline {\S+} $sources] {
     expr {[string match net:* $source] ? [string range $source 4 end] : "-"}
@@ -221,6 +245,14 @@ if {$deferred} {
 }
 set antennas [check_antennas -report_file $::env(HOLD_ANTENNAS)]
 puts "hold_route: $faults routing faults, $antennas antenna violations after detailed routing"
+if {$faults > 0 && [info exists ::env(HOLD_SHUT)]} {
+  set handle [open $::env(HOLD_SHUT) a]
+  foreach name [lsort -unique $shut] {
+    puts $handle $name
+  }
+  close $handle
+  puts "hold_route: spares under the violations: [lsort -unique $shut]"
+}
 if {$faults > 0 || $antennas > 0} {
   error "the router left $faults faults and $antennas antenna violations"
 }

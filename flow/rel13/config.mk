@@ -1,0 +1,20 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../rel12/config.mk
+REL13_SCRIPTS := $(PROJECT_DIR)/flow/rel13
+
+# spare cells
+# Groups are placed after global placement and repair, legalized with the
+# rest and then held in place; each free output pin keeps a met1 blockage
+# over it through detailed routing.
+export PRE_DETAIL_PLACE_TCL = $(REL13_SCRIPTS)/detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(REL13_SCRIPTS)/place_done.tcl
+export PRE_DETAIL_ROUTE_TCL = $(REL13_SCRIPTS)/detail_route.tcl
+# every standard cell within 95 um of a group's centre as placed, and every
+# point of the rows within 98 um, since repair and the clock tree step add
+# buffers later where no cell stood (186 um from a group with the rows left
+# out, run h02)
+export SPARE_COVER_UM ?= 95
+export SPARE_ROW_COVER_UM ?= 98
+
+# repair aims 10% under the slew limit: one select net ended at 1.201 ns at
+# ss on the routed wires against 1.2 ns (run h02)
+export SLEW_MARGIN ?= 10

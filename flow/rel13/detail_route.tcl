@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] spares.tcl]
+
+spare_blockages
