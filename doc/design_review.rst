@@ -313,3 +313,94 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Run p04: skew figure 0.401 ns on t36 (sign-off), ``make
        rel12-clock-slew`` at every corner and mode, the depth check after
        detailed routing
+
+Release 1.3: spare cells and a metal-only fix
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - G1
+     - A spare's output is unconnected while release 1.3 is routed, so other
+       nets' met1 may cover every access point, and the ECO's router finds
+       no way in.
+     - serious
+     - A met1 routing blockage over each free spare output through detailed
+       routing; the inventory confirms an access spot on every free pin.
+       Inputs are reached by the tie wiring, which the cut clears off a
+       reused pin; a spare the router still cannot reach is set aside and
+       the next taken.
+     - ``make rel13-spares`` (3,096 free pins, none shut in) and
+       ``make rel13-spares-fault``; the ECO's routing rounds (run h01, and
+       one ``o21ai_2`` set aside between two met1 wires of other nets)
+   * - G2
+     - Rerouting a net that loses a pin changes met4 and via3 where it used
+       them.
+     - serious
+     - Every net keeps its released wires but the met1-to-met3 branch to a
+       lost pin; the cut refuses one that touches met4 or via3, and the
+       splice refuses any lost released shape or new shape above met3.
+     - Sign-off's frozen check of release 1.3.1 with met4, via3, via4 and
+       met5 held; ``eco/hold/kept_wires.py`` in ``make hold``;
+       ``tests/def_wires/run.sh`` (its met4 refusal case)
+   * - G3
+     - A filter by the mask in force lets the late "all failed" reports of
+       the last masked lines through once the mask is cleared.
+     - serious
+     - A status hold of its own for each head, set and cleared by the host
+       apart from the mask.
+     - The bench's ``hold`` test, which fails on release 1.1's RTL
+       (``runs/hold_test_release_rtl.txt``)
+   * - G4
+     - 30 to 40 groups cannot put every cell within 100 um of a group.
+     - minor
+     - The count is derived from the spread.
+     - The inventory's largest distance, 97.9 um over 258 groups (run h02)
+   * - G5
+     - ``spare_<group>_<kind>`` names two cells alike.
+     - minor
+     - The name ends with an index.
+     - The inventory's name check
+   * - G6
+     - A power goal at release 1.2's measured figure leaves no room for a new
+       placement.
+     - minor
+     - Release 1.2's goal plus the spares' leakage.
+     - Sign-off goals of release 1.3 (145.080003 mW)
+   * - G7
+     - A Lines packet sent with the head still masked shows none of its
+       status, so the test could not fail on release 1.1.
+     - minor
+     - The Lines packets that read the status are sent with the mask clear.
+     - The ``hold`` test on release 1.1's RTL
+   * - G8
+     - A spare diode can be far from the gate, and release 1.1's diode rounds
+       counted only a diode on the gate's own met1 piece.
+     - minor
+     - Antennas are judged by the router's and sign-off's antenna checks.
+     - The routing session's antenna check (no violation) and sign-off's
+       antenna check of release 1.3.1
+   * - G9
+     - One pin more on a register leaf took its typical slew over 150 ps in
+       run e07.
+     - minor
+     - The hold flops join the mask registers' leaf only if it keeps the
+       aim with them; the inventory names a clock leaf for every spare flop.
+     - ``make hold-clock-slew`` and sign-off's clocks check of release 1.3.1
+   * - G10
+     - With ``LINE_BEATS`` of 256 or less head 1 prints nothing and reports
+       failed as if masked.
+     - minor
+     - The hold acts at any line length.
+     - The ``hold`` test's 256-beat lines with head 1 held
+   * - G11
+     - The hold is known before the masks are cut, so a metal spin costs a
+       sign-off the RTL would not.
+     - minor
+     - None to the releases; the README states why it is made on metal.
+     - Sign-off of release 1.3.1 with ``base_layers`` frozen

@@ -56,6 +56,26 @@ routed block and ``make views`` its views.
      - ``views/1.1/eolienne_ndc.lef``, which release 1.2's abstract equals,
        ``views/1.2/`` (timing models of run p04, layout t36), and the rest in
        ``build/rel12/views`` after ``make rel12-final rel12-views``
+   * - Release 1.3 flow
+     - ``flow/rel13/`` (release 1.2's flow with the spare groups and their
+       pin blockages)
+   * - Release 1.3 spare inventory
+     - ``make rel13-spares`` writes ``build/rel13/spares.txt``: every spare
+       with its kind, place, group, state, free pins and the nearest clock
+       leaf for a spare flop, from which a later fix can be planned without
+       the database
+   * - Release 1.3 views
+     - ``views/1.1/eolienne_ndc.lef``, which release 1.3's abstract equals,
+       ``views/1.3/`` (timing models), and the rest in ``build/rel13/views``
+       after ``make rel13-final rel13-views``
+   * - Release 1.3.1 change
+     - ``eco/hold_rtl.patch``, ``eco/hold_model.patch`` and
+       ``eco/hold_tb.patch`` on release 1.1's files, and the metal-only
+       procedure in ``eco/hold/`` (plan, section Metal-only procedure), run
+       by ``make hold``
+   * - Release 1.3.1 views
+     - ``views/1.1/eolienne_ndc.lef``, ``views/1.3.1/`` (timing models), and
+       the rest in ``build/hold/views`` after ``make hold hold-views``
 
 Views
 -----

@@ -673,3 +673,129 @@ The estimate does not promise that power falls, so the power goal is
 release 1.1's figure, 145.08 mW. The insertion goal is the trial's mean,
 3.5 ns, and the skew goal its spread, 0.47 ns, against the aims of 3.6 and
 0.40 ns. ``signoff/eolienne_ndc_rel12.toml`` holds them.
+
+Release 1.3: spare cells and a metal-only fix
+---------------------------------------------
+
+Release 1.3 places and routes release 1.1's function again, as release 1.2
+does, with groups of spare cells in its base layers, so that a later fix can
+be made on metal masks alone. It is the flow variant ``rel13``
+(``flow/rel13/``), which takes release 1.2's settings, clock tree method,
+pins, macro places and grid. Release 1.3.1 is the first such fix: the status
+hold of each head (interface document, section on the head mask), made on
+release 1.3's routed block with spares and new wires on met1 to met3 only.
+The hold is known before release 1.3's masks are cut and a product spin
+would take it into the RTL; it is made on metal here so that the spare mix,
+the pin access and the procedure are proven on a real change before one is
+needed after fabrication.
+
+Spare plan
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - Group
+     - Two each of ``inv_2``, ``nand2_2`` and ``nor2_2``, one each of
+       ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_4``, ``sdfrtp_1`` and
+       ``diode_2``, and one ``conb_1`` for the ties: 13 cells, 106 um2, in
+       two rows
+   * - Spread
+     - Every standard cell as placed within 95 um of a group's centre, and
+       every point of the rows within 98 um, since repair and the clock tree
+       step add buffers later where no cell stood
+   * - Own groups
+     - Each memory's read-register face, the window, the quantizer, the FIFO
+       on each clock side, the ingress and the configuration unit
+   * - Ties
+     - Every input on the group's ``LO`` net; a spare flop's ``CLK`` low and
+       ``RESET_B`` low hold it in reset, off the clock tree and the chains
+   * - Protection
+     - Placed after global placement and repair, legalized with the rest,
+       then held (``FIRM``); gates, diodes and ties ``dont_touch``, flops not
+   * - Pin access
+     - A met1 routing blockage over each free output pin through detailed
+       routing
+   * - Names
+     - ``spare_<group>_<kind>_<index>``
+
+The count follows from the spread. The cells of release 1.2 hold 86 cells
+more than 200 um apart from each other (memory tie cells and buffers in the
+channels and along the memory faces), so no arrangement covers them with
+fewer than 86 groups. Covering only the cells present at placement took
+about 170 groups, but repair and tree buffers then stood up to 186 um from a
+group (run h02). With the rows covered as well the layout holds 258 groups,
+3,354 cells and 27,439 um2, 0.43% of the core, against the 60 to 80 groups
+and 0.15% first estimated; the largest distance from a standard cell to a
+group is 97.9 um. Tied spares only leak: 0.039 nW a group at the typical
+corner with their inputs low, by the library's state tables.
+
+``scripts/spare_inventory.tcl`` lists every spare with its kind, place,
+group, state and free pins, the clock leaf net each spare flop could join,
+and the largest distance to a group. It fails on a free pin without an
+access spot, on a name out of the pattern and on a distance over 100 um.
+``make rel13-spares`` runs it on the routed block, ``make hold-spares`` on
+the ECO, and ``make rel13-spares-fault`` shows it failing on a pin that
+another net's met1 shuts in.
+
+Metal-only procedure
+~~~~~~~~~~~~~~~~~~~~
+
+``make hold`` makes release 1.3.1 from release 1.3's routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - What it does
+   * - Plan
+     - ``eco/cone_diff.py``
+     - Compares release 1.1's and the patched synthesis register by
+       register, as for release 1.1: ``merge`` changed, the two hold
+       registers new
+   * - Map
+     - ``eco/hold/spare_map.py`` and synthesis
+     - Writes the changed cone as a module of its own and synthesizes it for
+       area with a library of the spare kinds alone: four gates
+       (``o21ai_2``, ``nand2_2``, ``inv_2``, ``a21oi_2``). A new register's
+       data input comes straight from its source, and its clock and reset
+       from the register of the new netlist on the same nets, the mask
+       registers
+   * - Edit
+     - ``eco/hold/edit.tcl``
+     - Takes for each gate the nearest free spare of its kind, in the group
+       nearest the cone's fixed pins first, and for each hold register the
+       free spare flop nearest its clock mate; joins the mask registers'
+       clock leaf, reset and scan enable and the nearest of chains 0 to 6,
+       takes reused inputs off the tie nets, and lists each pin that leaves
+       a net with the shapes of the pins that stay
+   * - Cut
+     - ``eco/hold/def_wires.py``
+     - Removes each lost pin's met1-to-met3 branch and refuses a cut that
+       would touch met4 or via3. Where the net's met1 runs over or through
+       the lost pin it is cleared too, and the net is routed again whole on
+       met1 to met3
+   * - Route
+     - ``eco/hold/route.tcl``
+     - Routes the new nets and the new branches with every other net held
+       as special wiring, global routes on met1 to met3, via3 blocked around
+       the routed pins, then the nets to be routed again whole in a second
+       session; a spare under a violation the router leaves is set aside and
+       the round starts again
+   * - Splice
+     - ``eco/hold/def_wires.py``, ``eco/hold/kept_wires.py``
+     - Adds the routed wiring to the released layout, refusing any new shape
+       above met3 or any released shape lost, and compares every net with
+       release 1.3
+   * - Finish
+     - ``eco/write_layout.tcl``, the flow's GDS merge
+     - The database and the GDS; no cell and no fill changes
+
+Run h01 found the routing set-up. The router routes anew any net with wire
+above its top layer, so it works up to met4 with the released wires loaded
+as they are, and the ECO's nets keep to their guides' layers. The masks to
+be made again come from a by-layer comparison of the two GDS files
+(``make hold-masks``).

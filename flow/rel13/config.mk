@@ -18,3 +18,9 @@ export SPARE_ROW_COVER_UM ?= 98
 # repair aims 10% under the slew limit: one select net ended at 1.201 ns at
 # ss on the routed wires against 1.2 ns (run h02)
 export SLEW_MARGIN ?= 10
+
+# the arms may take clock delay buffers too: with the spares in place the
+# arms' subtrees spread over 0.22 ns on the routed wires, and the skew
+# figure came to 0.600 ns with delay buffers at the taps, cluster drivers
+# and leaves alone (run h02)
+export REL12_DELAY_LEVELS = 3 4 5
