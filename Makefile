@@ -919,7 +919,7 @@ rel13-spares: $(REL13_RESULTS)/6_final.def
 rel13-ci-flow: eco-sources
 	$(MAKE) --no-print-directory place rel13-place
 	status=0; \
-	for target in rel13-check-floorplan rel13-check-placed rel13-spares-placed rel13-equivalence-placed \
+	for target in rel13-check-floorplan rel13-check-placed rel13-check-placed-fault rel13-spares-placed rel13-equivalence-placed \
 			rel13-signoff-early; do \
 		$(MAKE) --no-print-directory $$target || { echo "rel13-ci-flow: $$target failed"; status=1; }; \
 	done; \
@@ -1019,7 +1019,14 @@ hold-views-refresh:
 	cp $(foreach corner,$(LAYOUT_CORNERS),$(HOLD)/views/eolienne_ndc_$(corner).lib) $(HOLD_VIEWS)/
 
 # the used spares with the new nets, before any later change
-hold-pictures: doc/hold_eco.png
+hold-pictures: doc/hold_eco.png doc/hold_spares.png
+
+# the spare groups over the ECO's layout, free and used
+doc/hold_spares.png: $(HOLD)/route/spliced.def flow/rel13/spare_picture.tcl
+	SPARE_LEFS="$(FLOW_LEFS)" SPARE_DEF=$< SPARE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -threads 4 -gui -exit -no_init flow/rel13/spare_picture.tcl > $(HOLD)/spare_picture.log 2>&1 \
+		|| { tail -n 5 $(HOLD)/spare_picture.log; exit 1; }
+	test `stat -c %s $@` -lt 300000
 
 doc/hold_eco.png: $(HOLD)/route/spliced.def eco/hold/picture.tcl
 	HOLD_LEFS="$(FLOW_LEFS)" HOLD_DEF=$< HOLD_CELLS=$(HOLD)/edit/cells.txt HOLD_NETS=$(HOLD)/edit/nets.txt \
@@ -1066,3 +1073,12 @@ rel13-check-placed-fault: $(REL13_RESULTS)/3_place.def
 		grep -q '^FAIL register_clocks: 1 clock pins without a clock: {u_window' $(REL13)/check_placed_fault.log \
 			|| { echo "rel13-check-placed-fault: the check failed, but not on the functional register"; exit 1; }
 	@echo "rel13-check-placed-fault: the placed check fails on the functional register alone, as it must"
+
+# four-state and latency of release 1.3's function, release 1.1's
+.PHONY: rel13-four-state rel13-latency
+rel13-four-state: eco-sources $(ECO_SYNTH)/eolienne_ndc.v
+	DESIGN_JSON=design_eco.json FOUR_STATE_NETLIST=$(ECO_SYNTH)/eolienne_ndc.v FOUR_STATE_BUILD=$(REL13)/four_state \
+		tools/four_state.sh rtl synth
+
+rel13-latency: eco-sources
+	DESIGN_JSON=design_eco.json LATENCY_BUILD=$(REL13)/latency tests/latency/run.sh

@@ -402,17 +402,24 @@ proc clock_port {net} {
   }
 }
 
+# spare flops stay off the chains until a fix uses them
 set plain 0
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm SCD] != "NULL"} {
+  if {[$master findMTerm SCD] != "NULL" && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[$master findMTerm SCD] != "NULL"} {
     incr scan_flops
   } elseif {[regexp {__e?df} [$master getName]]} {
     incr plain
   }
 }
 verdict [expr {$plain == 0}] full_scan "$plain flip-flops without scan, $scan_flops with"
+if {$spare_flops} {
+  puts "note spares: $spare_flops spare flip-flops left out of the chain count"
+}
 
 # nets reached through buffers and inverters, with the inversion on the way
 proc repeated {net} {
@@ -495,6 +502,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   verdict [expr {$fault == "" && [llength $flops] > 0}] chain \
     "chain $chain: [llength $flops] flip-flops on [dict keys $clocks], $inversions inverting hops $fault"
 }
+set chained [llength [lmap inst [dict keys $visited] {expr {[string match spare_* [$inst getName]] ? [continue] : $inst}}]]
 verdict [expr {$chained == $scan_flops}] chain_cover "$chained of $scan_flops scan flip-flops on a chain"
 
 set widest 0

@@ -74,13 +74,15 @@ lane_rel12() {
 lane_rel13() {
   step rel13 rel13_layout make rel13-final rel13-views rel13-pictures
   step rel13 rel13_command sign eolienne_ndc_rel13
-  step rel13 rel13_spares make rel13-spares
+  step rel13 rel13_spares make rel13-spares rel13-spares-fault
   step rel13 rel13_clock_slew make rel13-clock-slew
   step rel13 rel13_layout_report make rel13-layout-report
   step rel13 rel13_clock_breakdown make rel13-clock-breakdown
   step rel13 rel13_rc make rel13-rc-check
   step rel13 rel13_margins make rel13-check-margins
   step rel13 rel13_scan make rel13-scan
+  step rel13 rel13_four_state make rel13-four-state
+  step rel13 rel13_latency make rel13-latency
   step rel13 hold_layout make hold hold-views hold-pictures
   step rel13 hold_command sign eolienne_ndc_rel13_eco
   step rel13 hold_spares make hold-spares

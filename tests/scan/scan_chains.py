@@ -391,6 +391,18 @@ def trace(arguments):
     report = read_report(arguments.report)
     scan_flops = [name for name in netlist.instances if design.kind(name) == "scan"]
     gates = [name for name in netlist.instances if design.kind(name) == "gate"]
+
+    # free spare flops, their clock tied off, stay off the chains until a
+    # fix uses them
+    free_spares = []
+    for name in scan_flops:
+        if name.startswith("spare_"):
+            source, _ = design.source(design.pin(name, "CLK") or "", through_gates=True)
+            if not source or source[0] != "port":
+                free_spares.append(name)
+    if free_spares:
+        scan_flops = [name for name in scan_flops if name not in free_spares]
+        print(f"note spares: {len(free_spares)} free spare flip-flops left out")
     print(f"netlist: {len(netlist.instances)} instances, {len(scan_flops)} scan flip-flops, {len(gates)} clock gates")
 
     # clock of every scan flip-flop
@@ -444,7 +456,20 @@ def trace(arguments):
                            or (source[0] == "clock" and source[1] != clock_of[name]) for source in cone)
         else:
             crossing = reset is not None and reset[0] == "port" and reset[1] in RESET_PORTS
-        followers = [load for load in design.loads.get(design.pin(name, "Q"), []) if load[1] != "SCD"]
+        # a buffer or inverter that only leads to scan inputs (a hold buffer
+        # of the chain) is no follower
+        # the loads behind buffers count as the flop's own, since hold
+        # repair may put a buffer between two stages
+        followers = []
+        pending = list(design.loads.get(design.pin(name, "Q"), []))
+        while pending:
+            load = pending.pop()
+            if load[1] == "SCD":
+                continue
+            if load[0] != "port" and design.kind(load[0]) == "buffer" and load[1] == "A":
+                pending.extend(design.loads.get(design.pin(load[0], "X"), []))
+                continue
+            followers.append(load)
         if crossing and len(followers) == 1 and followers[0][0] != "port" and followers[0][1] == "D" \
                 and design.kind(followers[0][0]) == "scan" and clock_of[followers[0][0]] == clock_of[name]:
             structural_first.add(name)
