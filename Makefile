@@ -775,7 +775,13 @@ HOLD_VARIANT := hold
 HOLD_RESULTS := $(FLOW_WORK)/results/sky130hd/eolienne_ndc/$(HOLD_VARIANT)
 HOLD_REPORTS := $(FLOW_WORK)/reports/sky130hd/eolienne_ndc/$(HOLD_VARIANT)
 HOLD_KINDS := inv_2 nand2_2 nor2_2 a21oi_2 o21ai_2 mux2_2 buf_4
-HOLD_EDIT_ENV = HOLD_START=$(REL13_RESULTS)/6_final.odb HOLD_MAP=$(HOLD_MAP) HOLD_OUT_DEF=$(HOLD)/edit/edit.def \
+# the hold registers' clock: mask, the mask registers' gated leaf, or leaf,
+# the nearest ungated clk leaf with a spare mux2_2 as load enable. On the
+# mask registers' leaf they take its typical slew to 233 ps, over the aim;
+# on an ungated leaf the router moved a released wire of the leaf (run h03),
+# so the mask registers' leaf stands, with the clocks check open.
+HOLD_CLOCK ?= mask
+HOLD_EDIT_ENV = HOLD_CLOCK=$(HOLD_CLOCK) HOLD_START=$(REL13_RESULTS)/6_final.odb HOLD_MAP=$(HOLD_MAP) HOLD_OUT_DEF=$(HOLD)/edit/edit.def \
 	HOLD_CUTS=$(HOLD)/edit/cuts.txt HOLD_NETS=$(HOLD)/edit/nets.txt HOLD_GAINS=$(HOLD)/edit/gains.txt HOLD_REPORT=$(HOLD)/edit/edit.rpt \
 	HOLD_CHAINS=$(HOLD)/edit/scan_chains.rpt HOLD_CELLS=$(HOLD)/edit/cells.txt
 HOLD_ROUTE_ENV = HOLD_LEFS="$(FLOW_LEFS)" HOLD_DEF=$(HOLD)/edit/cut.def HOLD_NETS=$(HOLD)/edit/route.txt HOLD_GAINS=$(HOLD)/edit/gains.txt \
@@ -809,7 +815,11 @@ $(HOLD_MAP)/spare_kinds.lib: eco/hold/spare_map.py
 $(HOLD_MAP)/gates.json $(HOLD_MAP)/gates.tcl &: $(HOLD_MAP)/mapped.v
 	python3 eco/hold/spare_map.py gates $(HOLD_MAP) $< $(HOLD_MAP)/spare_kinds.lib
 
-$(eval $(call content_stamp,hold-edit,$(HOLD_MAP)/gates.tcl $(HOLD_MAP)/cone.tcl $(REL13_RESULTS)/6_final.def \
+$(HOLD)/clock: FORCE
+	mkdir -p $(@D)
+	echo $(HOLD_CLOCK) | cmp -s - $@ || echo $(HOLD_CLOCK) > $@
+
+$(eval $(call content_stamp,hold-edit,$(HOLD)/clock $(HOLD_MAP)/gates.tcl $(HOLD_MAP)/cone.tcl $(REL13_RESULTS)/6_final.def \
 	eco/hold/edit.tcl eco/hold/route.tcl eco/hold/def_wires.py eco/hold/kept_wires.py $(MACRO_VIEWS)))
 
 # Each round edits, cuts and routes anew; a spare under a routing violation

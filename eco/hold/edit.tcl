@@ -270,7 +270,16 @@ proc connect {inst pin net} {
     }
   }
   if {$old != "NULL"} {
-    if {[$old getWire] != "NULL"} {
+    # a pin that joined the net in this edit has no released wire to cut
+    set joined [expr {[dict exists $gained [$old getName]] ? [dict get $gained [$old getName]] : {}}]
+    if {[lsearch -exact $joined "[$inst getName]/$pin"] >= 0} {
+      set joined [lsearch -all -inline -not -exact $joined "[$inst getName]/$pin"]
+      if {[llength $joined]} {
+        dict set gained [$old getName] $joined
+      } else {
+        dict unset gained [$old getName]
+      }
+    } elseif {[$old getWire] != "NULL"} {
       lappend cuts [list [$old getName] [$inst getName] $pin {*}[pin_shapes $iterm]]
     }
     $iterm disconnect
@@ -363,17 +372,96 @@ foreach item [dict get $cone direct] {
 }
 
 # clock, reset and scan enable of the new registers from their mates
+# With HOLD_CLOCK leaf, a register joins the nearest ungated clk leaf in
+# place of its mates' gated leaf, and a spare mux2_2 before its D pin
+# holds it between the loads that the mates' clock gate enables.
+proc gate_of {net} {
+  while {[set driver [driver_of $net]] != "NULL"} {
+    set inst [$driver getInst]
+    if {[$inst findITerm GATE] != "NULL"} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input == "NULL" || [$input getNet] == "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+proc ungated_clk {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver == "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GATE] != "NULL" || [set input [$inst findITerm A]] == "NULL" || [$input getNet] == "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+}
+
+proc nearest_leaf {place} {
+  global block
+  set best NULL
+  set best_distance inf
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clock_leaf* [$net getName]]} {
+      continue
+    }
+    set sinks [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $sinks] || ![ungated_clk $net]} {
+      continue
+    }
+    foreach iterm $sinks {
+      set d [distance [location_of [$iterm getInst]] $place]
+      if {$d < $best_distance} {
+        set best $net
+        set best_distance $d
+      }
+    }
+  }
+  if {$best == "NULL"} {
+    error "no ungated clk leaf found"
+  }
+  return $best
+}
+
+set clock_mode [expr {[info exists ::env(HOLD_CLOCK)] ? $::env(HOLD_CLOCK) : "mask"}]
 dict for {name inst} $register_spare {
+  set clock_mate [find_inst [lindex [dict get [dict get $cone siblings] $name/CLK] 0]]
   dict for {key mates} [dict get $cone siblings] {
     if {[string first $name/ $key] != 0} {
       continue
     }
     set pin [lindex [split $key /] end]
     set mate [find_inst [lindex $mates 0]]
+    if {$pin eq "CLK" && $clock_mode eq "leaf"} {
+      set gate [gate_of [pin_net $mate CLK]]
+      if {$gate == "NULL"} {
+        error "no clock gate found above [$mate getName]"
+      }
+      set leaf [nearest_leaf [location_of $inst]]
+      lassign [take_spare mux2_2 [groups_by_distance [location_of $inst]]] group mux
+      lappend used_report [list $mux $group "load enable of $name"]
+      set data [pin_net $inst D]
+      connect $mux A1 $data
+      connect $mux A0 [pin_net $inst Q]
+      connect $mux S [pin_net $gate GATE]
+      connect $inst D [new_net hold_eco_[incr net_count]]
+      connect $mux X [pin_net $inst D]
+      connect $inst CLK $leaf
+      note "[$inst getName]/CLK joins the ungated leaf [$leaf getName]; [$mux getName] (group $group) loads it when\
+        [$gate getName]/GATE is high"
+      continue
+    }
     connect $inst $pin [pin_net $mate $pin]
     note "[$inst getName]/$pin joins [[pin_net $mate $pin] getName] of [$mate getName]"
   }
-  set clock_mate [find_inst [lindex [dict get [dict get $cone siblings] $name/CLK] 0]]
   connect $inst SCE [pin_net $clock_mate SCE]
 }
 
