@@ -52,10 +52,16 @@ typical: the two hold flops and the mask registers, whose gated leaf now
 drives two flops 40 and 120 um off. The own clock slew check passes (its
 limit is 0.6 ns at every corner). This is the case G9 foresaw, and the plan's
 answer is an ungated leaf with a spare ``mux2_2`` as each bit's load enable.
-``eco/hold/edit.tcl`` has it (``HOLD_CLOCK=leaf``), but its first trial
-stopped at the splice: routed with the new branch, ``clock_leaf280_net``
-lost a released met3 wire that the router had moved, so the mask leaf stands
-and the clocks check stays open.
+``eco/hold/edit.tcl`` has it (``HOLD_CLOCK=leaf``: the hold flops on
+``clock_leaf272_net`` and ``clock_leaf280_net``, ``mux2_2`` of groups 14 and
+142 under the mask gate's ``GATE`` net), but both trials stopped at the
+splice. Routed with the other nets, and again in a session of their own
+ahead of them, ``clock_leaf280_net`` lost 1.5 um of a released met3 wire,
+which the router replaced by a hop over via3 and met4 beside the new
+branch, although via3 was blocked there. The mask leaf therefore stands and
+the clocks check stays open; the next step is to keep the router off a
+released clock wire, or to take the branch to the leaf from a point away
+from it.
 
 The own checks on release 1.3.1: clock slew, layout report, scan shift
 through every chain (22 passed, chain 2 with the two hold flops), four-state
