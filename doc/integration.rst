@@ -515,3 +515,34 @@ lines writes 0x8, not 0. The hold stops status updates alone, and memory
 writes still load the status words of a held head. ``rst_n`` clears the hold
 as it clears the mask, so after a core reset the host writes both again,
 after its Null packet. ``hrst_n`` leaves them as they are.
+
+Release 1.3 and 1.3.1
+---------------------
+
+Release 1.3's abstract equals release 1.1's to the byte (sign-off's rebuilt
+check), so the top level changes only the timing models (``views/1.3/``) and
+the clock arrivals. Its spare inventory (``make rel13-spares``) is the
+hand-off list for later fixes: 257 groups of 13 cells, every standard cell
+within 98.0 um of one, each spare with its free pins and, for a spare flop,
+the nearest ungated ``clk`` leaf. A later fix follows the metal-only
+procedure of the plan (section Release 1.3) with ``make hold`` as its model.
+
+Release 1.3.1 keeps release 1.3's abstract and every base layer. Its timing
+models are in ``views/1.3.1/``. The two hold flops join chain 2, which grows
+from 511 to 513 flip-flops; the tester's chain lengths change accordingly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss, ``func``
+     - Release 1.3
+     - Release 1.3.1
+   * - ``clk`` reference arrival, min and max
+     - 2.887 and 3.191 ns
+     - 2.888 and 3.192 ns
+   * - ``hclk`` reference arrival, min and max
+     - 1.604 and 1.773 ns
+     - 1.604 and 1.773 ns
+   * - ``clk`` mean insertion (sign-off)
+     - 3.039 ns
+     - 3.040 ns
