@@ -352,3 +352,27 @@ the ``clk`` mean at the registers at ss, skew sign-off's skew figure.
      - +0.308 to +1.056, -0.833 to +0.122
      - ``p04_release_1.2_tree_balance.rst``, ``p04_paths.txt``,
        ``release_1.2_signoff.txt``
+   * - h01
+     - a first draft of release 1.3 (316 groups) with the hold ECO, the
+       working tree between 7ca1691 and fa1d813
+     - The ECO's routing sessions tried on it, with sign-off's frozen,
+       routing, antenna and equivalence checks
+     -
+     -
+     -
+     - ``h01_metal_only_routing.rst``
+   * - h02 (rel13, rel13a, rel13b)
+     - the working tree from e524b20 to 751c577
+     - Routed, sign-off's groups without DRC and LVS, the last in full
+       (SIGNOFF PASS)
+     - 145.018 to 145.061
+     - 2.973 to 3.039, 0.437 to 0.600
+     - +0.842 to +1.004, +0.057 to +0.081
+     - ``h02_spare_layouts.rst``, ``release_1.3_signoff.txt``
+   * - h03
+     - 751c577
+     - The ECO on release 1.3, sign-off in full (SIGNOFF FAIL on clocks)
+     - 145.051
+     - 3.040, 0.461
+     - +0.933, +0.057
+     - ``h03_hold_eco.rst``, ``release_1.3_signoff.txt``
