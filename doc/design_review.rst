@@ -335,8 +335,8 @@ Release 1.3: spare cells and a metal-only fix
        Inputs are reached by the tie wiring, which the cut clears off a
        reused pin; a spare the router still cannot reach is set aside and
        the next taken.
-     - ``make rel13-spares`` (3,096 free pins, none shut in) and
-       ``make rel13-spares-fault``; the ECO's routing rounds (run h01, and
+     - ``make rel13-spares`` (3,084 free pins, one without a usable spot,
+       open, run h02) and ``make rel13-spares-fault``; the ECO's routing rounds (run h01, and
        one ``o21ai_2`` set aside between two met1 wires of other nets)
    * - G2
      - Rerouting a net that loses a pin changes met4 and via3 where it used
@@ -360,7 +360,7 @@ Release 1.3: spare cells and a metal-only fix
      - 30 to 40 groups cannot put every cell within 100 um of a group.
      - minor
      - The count is derived from the spread.
-     - The inventory's largest distance, 97.9 um over 258 groups (run h02)
+     - The inventory's largest distance, 98.0 um over 257 groups (run h02)
    * - G5
      - ``spare_<group>_<kind>`` names two cells alike.
      - minor
@@ -371,7 +371,7 @@ Release 1.3: spare cells and a metal-only fix
        placement.
      - minor
      - Release 1.2's goal plus the spares' leakage.
-     - Sign-off goals of release 1.3 (145.080003 mW)
+     - Sign-off goals of release 1.3 (145.080003 mW; 145.045 mW, run h02)
    * - G7
      - A Lines packet sent with the head still masked shows none of its
        status, so the test could not fail on release 1.1.
@@ -391,7 +391,8 @@ Release 1.3: spare cells and a metal-only fix
      - minor
      - The hold flops join the mask registers' leaf only if it keeps the
        aim with them; the inventory names a clock leaf for every spare flop.
-     - ``make hold-clock-slew`` and sign-off's clocks check of release 1.3.1
+     - ``make hold-clock-slew`` and sign-off's clocks check of release 1.3.1,
+       which fails at 233 ps (run h03, open)
    * - G10
      - With ``LINE_BEATS`` of 256 or less head 1 prints nothing and reports
        failed as if masked.

@@ -726,10 +726,10 @@ more than 200 um apart from each other (memory tie cells and buffers in the
 channels and along the memory faces), so no arrangement covers them with
 fewer than 86 groups. Covering only the cells present at placement took
 about 170 groups, but repair and tree buffers then stood up to 186 um from a
-group (run h02). With the rows covered as well the layout holds 258 groups,
-3,354 cells and 27,439 um2, 0.43% of the core, against the 60 to 80 groups
+group (run h02). With the rows covered as well the layout holds 257 groups,
+3,341 cells and 27,332 um2, 0.43% of the core, against the 60 to 80 groups
 and 0.15% first estimated; the largest distance from a standard cell to a
-group is 97.9 um. Tied spares only leak: 0.039 nW a group at the typical
+group is 98.0 um. Tied spares only leak: 0.039 nW a group at the typical
 corner with their inputs low, by the library's state tables.
 
 ``scripts/spare_inventory.tcl`` lists every spare with its kind, place,
