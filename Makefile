@@ -776,11 +776,12 @@ HOLD_RESULTS := $(FLOW_WORK)/results/sky130hd/eolienne_ndc/$(HOLD_VARIANT)
 HOLD_REPORTS := $(FLOW_WORK)/reports/sky130hd/eolienne_ndc/$(HOLD_VARIANT)
 HOLD_KINDS := inv_2 nand2_2 nor2_2 a21oi_2 o21ai_2 mux2_2 buf_4
 # the hold registers' clock: mask, the mask registers' gated leaf, or leaf,
-# the nearest ungated clk leaf with a spare mux2_2 as load enable. On the
-# mask registers' leaf they take its typical slew to 233 ps, over the aim;
-# on an ungated leaf the router moved a released wire of the leaf (run h03),
-# so the mask registers' leaf stands, with the clocks check open.
-HOLD_CLOCK ?= mask
+# the nearest ungated clk leaf on met1 to met3 with a spare mux2_2 as load
+# enable. On the mask registers' leaf they take its typical slew to 233 ps,
+# over the aim (run h03). The leaves are routed first, alone and up to met3,
+# since the router moved a released wire of a leaf that climbs to met4.
+HOLD_CLOCK ?= leaf
+HOLD_CLOCK_TOP ?= met3
 HOLD_EDIT_ENV = HOLD_CLOCK=$(HOLD_CLOCK) HOLD_START=$(REL13_RESULTS)/6_final.odb HOLD_MAP=$(HOLD_MAP) HOLD_OUT_DEF=$(HOLD)/edit/edit.def \
 	HOLD_CUTS=$(HOLD)/edit/cuts.txt HOLD_NETS=$(HOLD)/edit/nets.txt HOLD_GAINS=$(HOLD)/edit/gains.txt HOLD_REPORT=$(HOLD)/edit/edit.rpt \
 	HOLD_CHAINS=$(HOLD)/edit/scan_chains.rpt HOLD_CELLS=$(HOLD)/edit/cells.txt
@@ -853,13 +854,25 @@ hold-round:
 	python3 eco/hold/def_wires.py cut $(HOLD)/edit/edit.def $(HOLD)/edit/cuts.txt $(HOLD)/edit/cut.def \
 		$(HOLD)/edit/cut.rpt $(HOLD)/edit/join.txt
 	cat $(HOLD)/edit/join.txt $(HOLD)/edit/nets.txt | awk 'NF && !seen[$$2]++' > $(HOLD)/edit/route.txt
-	grep -v '^rewire ' $(HOLD)/edit/route.txt > $(HOLD)/route/first.txt
+	grep '^gain clock_\|^gain clknet_' $(HOLD)/edit/route.txt > $(HOLD)/route/clock.txt || true
+	grep -v '^rewire \|^gain clock_\|^gain clknet_' $(HOLD)/edit/route.txt > $(HOLD)/route/first.txt
 	grep '^rewire ' $(HOLD)/edit/route.txt > $(HOLD)/route/second.txt || true
-	$(HOLD_ROUTE_ENV) HOLD_NETS=$(HOLD)/route/first.txt HOLD_LATER=$(HOLD)/route/second.txt \
-		$(FLOW_SCRIPT_RUN) eco/hold/route.tcl > $(HOLD)/route/route.log 2>&1 \
-		|| { tail -n 5 $(HOLD)/route/route.log; exit 1; }
+	cp $(HOLD)/edit/cut.def $(HOLD)/route/clock.def
+	if [ -s $(HOLD)/route/clock.txt ]; then \
+		$(HOLD_ROUTE_ENV) HOLD_NETS=$(HOLD)/route/clock.txt HOLD_LATER=$(HOLD)/route/second.txt \
+			HOLD_TOP=$(HOLD_CLOCK_TOP) HOLD_ROUTED=$(HOLD)/route/routed_clock.def \
+			HOLD_DRC=$(HOLD)/route/drc_clock.rpt HOLD_GUIDES=$(HOLD)/route/clock.guide \
+			$(FLOW_SCRIPT_RUN) eco/hold/route.tcl > $(HOLD)/route/route_clock.log 2>&1 \
+			|| { tail -n 5 $(HOLD)/route/route_clock.log; exit 1; }; \
+		grep -h '^hold_route:' $(HOLD)/route/route_clock.log; \
+		python3 eco/hold/def_wires.py splice $(HOLD)/edit/cut.def $(HOLD)/route/routed_clock.def \
+			$(HOLD)/route/clock.txt $(HOLD)/route/clock.def || exit 1; \
+	fi
+	$(HOLD_ROUTE_ENV) HOLD_DEF=$(HOLD)/route/clock.def HOLD_NETS=$(HOLD)/route/first.txt \
+		HOLD_LATER=$(HOLD)/route/second.txt $(FLOW_SCRIPT_RUN) eco/hold/route.tcl \
+		> $(HOLD)/route/route.log 2>&1 || { tail -n 5 $(HOLD)/route/route.log; exit 1; }
 	grep -h '^hold_route:' $(HOLD)/route/route.log
-	python3 eco/hold/def_wires.py splice $(HOLD)/edit/cut.def $(HOLD)/route/routed.def $(HOLD)/route/first.txt \
+	python3 eco/hold/def_wires.py splice $(HOLD)/route/clock.def $(HOLD)/route/routed.def $(HOLD)/route/first.txt \
 		$(HOLD)/route/first.def
 	if [ -s $(HOLD)/route/second.txt ]; then \
 		$(HOLD_ROUTE_ENV) HOLD_DEF=$(HOLD)/route/first.def HOLD_NETS=$(HOLD)/route/second.txt \

@@ -152,8 +152,9 @@ except = ["spare_14_sdfrtp_1_1", "spare_142_sdfrtp_1_1"]
 reason = "release 1.3.1 is a metal-only ECO: spare cells already placed take the status hold by new wires and vias on met1 to met3, and the two spare flops that hold it become clk sinks"
 
 # the ECO's own bounds, written from the edit's plan before the first run
-# that judges them: no cell changes, and the 16 nets whose pins change (6
-# new, 8 that gain pins, 4 that lose them, 2 of those both)
+# that judges them: no cell changes, and the 20 nets whose pins change (8
+# new, 10 that gain pins, 4 that lose them, 2 of those both), with the
+# hold registers on ungated leaves behind a spare mux2_2 each
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -172,7 +173,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 20
 
 # outline, frozen with the RTL
 [[goal]]

@@ -405,16 +405,39 @@ proc ungated_clk {net} {
   return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
 }
 
+# a leaf with wire above met3 would be routed anew by a router that keeps
+# to met3, so only leaves on met1 to met3 are taken
+proc above_met3 {net} {
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    return 0
+  }
+  set iterator [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] != "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      if {[[$via getTopLayer] getName] ni {li1 met1 met2 met3}} {
+        return 1
+      }
+    } elseif {[[$shape getTechLayer] getName] ni {li1 met1 met2 met3}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc nearest_leaf {place} {
   global block
   set best NULL
   set best_distance inf
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clock_leaf* [$net getName]]} {
+    if {![string match clock_leaf* [$net getName]]} {
       continue
     }
     set sinks [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {![llength $sinks] || ![ungated_clk $net]} {
+    if {![llength $sinks] || ![ungated_clk $net] || [above_met3 $net]} {
       continue
     }
     foreach iterm $sinks {

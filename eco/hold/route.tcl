@@ -201,7 +201,8 @@ set_global_routing_layer_adjustment met3 0.1
 global_route -guide_file $::env(HOLD_GUIDES) -congestion_report_file $::env(HOLD_CONGESTION)
 
 set cells [llength [$block getInsts]]
-detailed_route -output_drc $::env(HOLD_DRC) -bottom_routing_layer met1 -top_routing_layer met4 \
+set top [expr {[info exists ::env(HOLD_TOP)] ? $::env(HOLD_TOP) : "met4"}]
+detailed_route -output_drc $::env(HOLD_DRC) -bottom_routing_layer met1 -top_routing_layer $top \
   -first_nets [dict keys $routed] -verbose 0
 if {[llength [$block getInsts]] != $cells} {
   error "the router added [expr {[llength [$block getInsts]] - $cells}] cells"
