@@ -391,8 +391,9 @@ Release 1.3: spare cells and a metal-only fix
      - minor
      - The hold flops join the mask registers' leaf only if it keeps the
        aim with them; the inventory names a clock leaf for every spare flop.
-     - ``make hold-clock-slew`` and sign-off's clocks check of release 1.3.1,
-       which fails at 233 ps (run h03, open)
+     - ``make hold-clock-slew`` and sign-off's clocks check of release 1.3.1
+       (run h03: 233 ps on the mask registers' leaf, 131 ps with the hold
+       flops on ungated leaves behind a spare ``mux2_2``)
    * - G10
      - With ``LINE_BEATS`` of 256 or less head 1 prints nothing and reports
        failed as if masked.

@@ -528,8 +528,9 @@ the nearest ungated ``clk`` leaf. A later fix follows the metal-only
 procedure of the plan (section Release 1.3) with ``make hold`` as its model.
 
 Release 1.3.1 keeps release 1.3's abstract and every base layer. Its timing
-models are in ``views/1.3.1/``. The two hold flops join chain 2, which grows
-from 511 to 513 flip-flops; the tester's chain lengths change accordingly.
+models are in ``views/1.3.1/``. The two hold flops run on ungated ``clk``
+leaves and join chain 2, which grows from 511 to 513 flip-flops; the
+tester's chain lengths change accordingly.
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +540,7 @@ from 511 to 513 flip-flops; the tester's chain lengths change accordingly.
      - Release 1.3.1
    * - ``clk`` reference arrival, min and max
      - 2.887 and 3.191 ns
-     - 2.888 and 3.192 ns
+     - 2.888 and 3.191 ns
    * - ``hclk`` reference arrival, min and max
      - 1.604 and 1.773 ns
      - 1.604 and 1.773 ns

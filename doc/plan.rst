@@ -769,9 +769,13 @@ Metal-only procedure
      - Takes for each gate the nearest free spare of its kind, in the group
        nearest the cone's fixed pins first, and for each hold register the
        free spare flop nearest its clock mate; joins the mask registers'
-       clock leaf, reset and scan enable and the nearest of chains 0 to 6,
-       takes reused inputs off the tie nets, and lists each pin that leaves
-       a net with the shapes of the pins that stay
+       reset and scan enable and the nearest of chains 0 to 6, takes reused
+       inputs off the tie nets, and lists each pin that leaves a net with
+       the shapes of the pins that stay. The hold registers take the nearest
+       ungated ``clk`` leaf routed on met1 to met3, with a spare ``mux2_2``
+       each as load enable under the mask gate's ``GATE`` net: on the mask
+       registers' own leaf the two flops, 40 and 120 um off, took its slew at
+       typical to 233 ps (run h03)
    * - Cut
      - ``eco/hold/def_wires.py``
      - Removes each lost pin's met1-to-met3 branch and refuses a cut that
@@ -780,10 +784,11 @@ Metal-only procedure
        met1 to met3
    * - Route
      - ``eco/hold/route.tcl``
-     - Routes the new nets and the new branches with every other net held
-       as special wiring, global routes on met1 to met3, via3 blocked around
-       the routed pins, then the nets to be routed again whole in a second
-       session; a spare under a violation the router leaves is set aside and
+     - Routes the clock leaves that gain pins first, alone and up to met3,
+       then the new nets and the other new branches with every other net
+       held as special wiring, global routes on met1 to met3 and via3
+       blocked around the routed pins, then the nets to be routed again
+       whole; a spare under a violation the router leaves is set aside and
        the round starts again
    * - Splice
      - ``eco/hold/def_wires.py``, ``eco/hold/kept_wires.py``

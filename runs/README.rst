@@ -370,9 +370,10 @@ the ``clk`` mean at the registers at ss, skew sign-off's skew figure.
      - +0.842 to +1.004, +0.057 to +0.081
      - ``h02_spare_layouts.rst``, ``release_1.3_signoff.txt``
    * - h03
-     - 751c577
-     - The ECO on release 1.3, sign-off in full (SIGNOFF FAIL on clocks)
-     - 145.051
-     - 3.040, 0.461
-     - +0.933, +0.057
+     - 751c577 (mask leaf), 556d5b9 (ungated leaves)
+     - The ECO on release 1.3, sign-off in full: SIGNOFF FAIL on clocks, then
+       SIGNOFF PASS
+     - 145.051, 145.064
+     - 3.040, 0.461; 3.040, 0.436
+     - +0.933, +0.057; +0.937, +0.057
      - ``h03_hold_eco.rst``, ``release_1.3_signoff.txt``

@@ -61,11 +61,11 @@ eolienne_ndc_rel13_eco,core_area_um2,6.35333e+06
 eolienne_ndc_rel13_eco,die_area_um2,6.88235e+06
 eolienne_ndc_rel13_eco,excepted_endpoints,234
 eolienne_ndc_rel13_eco,exceptions,15
-eolienne_ndc_rel13_eco,hold_slack_ns,0.05702
+eolienne_ndc_rel13_eco,hold_slack_ns,0.057112
 eolienne_ndc_rel13_eco,max_delays_ns,62.121
 eolienne_ndc_rel13_eco,period_ns,12.121
-eolienne_ndc_rel13_eco,power_mw,145.051
-eolienne_ndc_rel13_eco,setup_slack_ns,0.933386
+eolienne_ndc_rel13_eco,power_mw,145.064
+eolienne_ndc_rel13_eco,setup_slack_ns,0.9374
 eolienne_ndc_rel13_eco,synth_cells,14623
 eolienne_ndc_rel13_eco,timed_endpoints,17040
-eolienne_ndc_rel13_eco,wire_length_um,2.04503e+06
+eolienne_ndc_rel13_eco,wire_length_um,2.04512e+06
