@@ -5,13 +5,11 @@ usage: def_wires.py cut LAYOUT.def CUTS.txt OUT.def REPORT.txt [RECONNECT.txt]
        (a CUTS.txt line "keep net inst pin layer x0 y0 x1 y1 .." names a
        pin that stays on the net, where the walk stops)
        def_wires.py splice LAYOUT.def ROUTED.def NETS.txt OUT.def
-       def_wires.py lift LAYOUT.def NETS.txt OUT.def
        (NETS.txt lines: "new NET", "gain NET" for a net routed with its
        released wiring, all of which it must still hold, that takes the
        routed shapes it lacks, "rewire NET"
        for a net of met1 to met3 routed again whole, or "branch NET
-       SCRATCH_NET"; lift holds the shapes above met3 of each "gain" net as
-       special wiring of the net, for the router's session)
+       SCRATCH_NET")
 """
 
 import bisect
@@ -1077,75 +1075,9 @@ def run_splice(layout_path, routed_path, nets_path, out_path):
     print(f'def_wires: {len(replace)} nets spliced from {routed_path}')
 
 
-# lift
-
-def run_lift(layout_path, nets_path, out_path):
-    """The shapes above met3 of each net that gains pins, moved to special
-    wiring of the net itself, for a router that works up to met3 alone."""
-    layout = Layout(layout_path)
-    lines = layout.lines
-    names = [name for number, kind, name, scratch in read_nets(nets_path) if kind == 'gain']
-    replace = {}
-    specials = []
-    for name in names:
-        found = layout.find(name)
-        if found is None:
-            raise WireError(f'{nets_path}: net {name} is not in {layout_path}')
-        net = layout.net(found)
-        high = set()
-        for shape in net.shapes():
-            if not changeable(shape) and (shape.kind != 'via' or shape.layers[0] != 'li1'):
-                high.add(id(shape))
-        if not high:
-            continue
-        kept = [statement for statement in net.statements if not any(id(shape) in high for shape in statement.shapes)]
-        lifted = [statement for statement in net.statements if any(id(shape) in high for shape in statement.shapes)]
-        if not kept:
-            raise WireError(f'net {name} has no wiring on met1 to met3 to keep for the router')
-        pieces = []
-        for statement in lifted:
-            for shape in statement.shapes:
-                if shape.kind == 'via':
-                    pieces.append(f'{shape.layers[0]} 0 ( {shape.a[0]} {shape.a[1]} ) {shape.via}')
-                elif shape.kind == 'wire':
-                    width = 2 * HALF_WIDTH[shape.layer] * layout.units // 1000
-                    pieces.append(f'{shape.layer} {width} ( {shape.a[0]} {shape.a[1]} ) ( {shape.b[0]} {shape.b[1]} )')
-        specials.append(f'    - {found} + ROUTED ' + '\n      NEW '.join(pieces) + ' ;')
-        close = tokens(lines, net.start, net.end)[-1]
-        first = net.statements[0].first
-        head = lines[first.line][:first.start].rstrip()
-        block = lines[net.start:first.line] + ([head] if head.strip() else [])
-        for index, statement in enumerate(kept):
-            indent, keyword, body, after = net.source(statement)
-            word = f'+ {statement.status} ' if index == 0 else 'NEW '
-            block.append(indent + word + body)
-        block[-1] = block[-1] + ' ;' + lines[close.line][close.start + 1:]
-        replace[net.start] = (close.line, block)
-    span = section(lines, 'SPECIALNETS', layout_path)
-    out = []
-    index = 0
-    while index < len(lines):
-        if index in replace:
-            last, block = replace[index]
-            out.extend(block)
-            index = last + 1
-            continue
-        if index == span[0]:
-            count = int(lines[index].split()[1]) + len(specials)
-            out.append(f'SPECIALNETS {count} ;')
-        elif index == span[1]:
-            out.extend(specials)
-            out.append(lines[index])
-        else:
-            out.append(lines[index])
-        index += 1
-    write_text(out_path, out)
-    print(f'def_wires: {len(specials)} nets with their shapes above met3 held as their own special wiring')
-
-
 def main():
-    commands = {'cut': run_cut, 'splice': run_splice, 'lift': run_lift}
-    sizes = {'cut': (6, 7), 'splice': (6,), 'lift': (5,)}
+    commands = {'cut': run_cut, 'splice': run_splice}
+    sizes = {'cut': (6, 7), 'splice': (6,)}
     if len(sys.argv) < 2 or sys.argv[1] not in sizes or len(sys.argv) not in sizes[sys.argv[1]]:
         sys.exit(__doc__)
     try:
