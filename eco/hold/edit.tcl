@@ -587,14 +587,14 @@ foreach item $used_report {
   set cell [[lindex $item 0] getBBox]
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "met1" && [$box xMin] < [$cell xMax] && [$box xMax] > [$cell xMin]
+    if {[[$box getTechLayer] getName] in {met1 met2} && [$box xMin] < [$cell xMax] && [$box xMax] > [$cell xMin]
         && [$box yMin] < [$cell yMax] && [$box yMax] > [$cell yMin]} {
       odb::dbObstruction_destroy $obstruction
       incr cleared
     }
   }
 }
-note "$cleared met1 blockages cleared over the used spares"
+note "$cleared met1 and met2 blockages cleared over the used spares"
 
 # records
 # each pin that stays on a cut net is named too, so the walk stops there

@@ -4,7 +4,8 @@ REL13_SCRIPTS := $(PROJECT_DIR)/flow/rel13
 # spare cells
 # Groups are placed after global placement and repair, legalized with the
 # rest and then held in place; each free output pin keeps a met1 blockage
-# over it through detailed routing.
+# over it through detailed routing, and a pin that other nets still shut
+# in is opened again once the routes stand (route_done.tcl).
 export PRE_DETAIL_PLACE_TCL = $(REL13_SCRIPTS)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(REL13_SCRIPTS)/place_done.tcl
 export PRE_DETAIL_ROUTE_TCL = $(REL13_SCRIPTS)/detail_route.tcl
@@ -24,3 +25,7 @@ export SLEW_MARGIN ?= 10
 # figure came to 0.600 ns with delay buffers at the taps, cluster drivers
 # and leaves alone (run h02)
 export REL12_DELAY_LEVELS = 3 4 5
+
+# after detailed routing, release 1.2's sizing of the tree on the routed
+# wires, then the free spare outputs that other nets shut in opened again
+export POST_DETAIL_ROUTE_TCL = $(REL13_SCRIPTS)/route_done.tcl
