@@ -50,9 +50,11 @@ step rel12_flow make rel12-ci-flow
 step rel13_function signoff run signoff/eolienne_ndc_rel13.toml --only lock,design,bench --out build/signoff/ci_rel13 -j 8
 step rel13_flow make rel13-ci-flow
 
-# release 1.3.1: the status hold's design and bench
+# release 1.3.1: the status hold's design and bench, and the ECO's wire
+# cut and splice on their hand-written cases
 step hold_function bash -c 'make --no-print-directory hold-sources && signoff run signoff/eolienne_ndc_rel13_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_hold -j 8'
 step hold_latency make hold-latency
+step def_wires tests/def_wires/run.sh
 step hold_four_state make hold-four-state
 
 echo "$passed passed, $failed failed"
