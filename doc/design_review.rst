@@ -331,12 +331,15 @@ Release 1.3: spare cells and a metal-only fix
        no way in.
      - serious
      - A met1 routing blockage over each free spare output through detailed
-       routing; the inventory confirms an access spot on every free pin.
+       routing; once the routes stand, each blockage is tested for a via up
+       to met2, and the signal nets that shut a pin in are routed again with
+       a met2 blockage over it (run h04); the inventory confirms an access
+       spot on every free pin.
        Inputs are reached by the tie wiring, which the cut clears off a
        reused pin; a spare the router still cannot reach is set aside and
        the next taken.
-     - ``make rel13-spares`` (3,084 free pins, one without a usable spot,
-       open, run h02) and ``make rel13-spares-fault``; the ECO's routing rounds (run h01, and
+     - ``make rel13-spares`` (3,084 free pins, all with a usable spot, run
+       h04, after one without in run h02) and ``make rel13-spares-fault``; the ECO's routing rounds (run h01, and
        one ``o21ai_2`` set aside between two met1 wires of other nets)
    * - G2
      - Rerouting a net that loses a pin changes met4 and via3 where it used

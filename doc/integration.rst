@@ -530,7 +530,9 @@ procedure of the plan (section Release 1.3) with ``make hold`` as its model.
 Release 1.3.1 keeps release 1.3's abstract and every base layer. Its timing
 models are in ``views/1.3.1/``. The two hold flops run on ungated ``clk``
 leaves and join chain 2, which grows from 511 to 513 flip-flops; the
-tester's chain lengths change accordingly.
+tester's chain lengths change accordingly. The figures below come from the
+hand-off views and the sign-off command on the layouts of commit b2e4148
+(run h04).
 
 .. list-table::
    :header-rows: 1
@@ -539,11 +541,11 @@ tester's chain lengths change accordingly.
      - Release 1.3
      - Release 1.3.1
    * - ``clk`` reference arrival, min and max
-     - 2.887 and 3.191 ns
-     - 2.888 and 3.191 ns
+     - 2.888 and 3.192 ns
+     - 2.888 and 3.192 ns
    * - ``hclk`` reference arrival, min and max
-     - 1.604 and 1.773 ns
-     - 1.604 and 1.773 ns
+     - 1.604 and 1.772 ns
+     - 1.604 and 1.772 ns
    * - ``clk`` mean insertion (sign-off)
-     - 3.039 ns
+     - 3.040 ns
      - 3.040 ns

@@ -717,7 +717,9 @@ Spare plan
        then held (``FIRM``); gates, diodes and ties ``dont_touch``, flops not
    * - Pin access
      - A met1 routing blockage over each free output pin through detailed
-       routing
+       routing; once routed, a pin that other nets shut in (no via up to
+       met2 over its blockage or beside it) is opened by routing those
+       signal nets again with a met2 blockage over it
    * - Names
      - ``spare_<group>_<kind>_<index>``
 

@@ -377,3 +377,13 @@ the ``clk`` mean at the registers at ss, skew sign-off's skew figure.
      - 3.040, 0.461; 3.040, 0.436
      - +0.933, +0.057; +0.937, +0.057
      - ``h03_hold_eco.rst``, ``release_1.3_signoff.txt``
+   * - h04
+     - the working tree after febd37a (trials), b2e4148 (release 1.3 and
+       1.3.1)
+     - Release 1.3 routed four ways and judged by the inventory and
+       sign-off's groups, then releases 1.3 and 1.3.1 in full: SIGNOFF FAIL
+       on the goals (skew 0.521 ns), then SIGNOFF PASS on both
+     - 145.026 (met2 everywhere), 145.049; 145.068 (release 1.3.1)
+     - 3.040, 0.437; 3.040, 0.436 (0.521 with met2 everywhere)
+     - +1.004, +0.057; +0.938, +0.057
+     - ``h04_spare_pin_access.rst``, ``release_1.3_signoff.txt``

@@ -71,5 +71,5 @@ rel13-check-margins`` passes, and ``make rel13-rc-check`` gives 506 of 1,000
 nets within 10% (the listed miss; capacitance -0.1%). ``make rel13-spares``
 fails: ``spare_251_nor2_2_1/Y`` has no usable access spot, between met1 of
 ``VSS`` and of ``clock_leaf237_net`` with the track above taken, although
-the earlier layouts passed. The first full sign-off run's verdict lines are
-in ``runs/release_1.3_signoff.txt``.
+the earlier layouts passed; run h04 takes it up. The first full sign-off
+run's verdict lines are in ``runs/release_1.3_signoff.txt``.

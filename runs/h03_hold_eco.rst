@@ -80,4 +80,4 @@ at every corner and mode (131 ps at typical), layout report, scan shift
 through every chain (22 passed, chain 2 at 513 flip-flops), four-state and
 latency pass; the wire-delay check gives 503 of 1,000 (the listed miss); the
 spare inventory fails on the free ``spare_251_nor2_2_1/Y`` as on release
-1.3. The verdict lines are in ``runs/release_1.3_signoff.txt``.
+1.3 (taken up in run h04, where both releases were built again). The verdict lines are in ``runs/release_1.3_signoff.txt``.

@@ -42,30 +42,30 @@ eolienne_ndc_rel12,synth_cells,14620
 eolienne_ndc_rel12,timed_endpoints,17028
 eolienne_ndc_rel12,wire_length_um,2.03055e+06
 eolienne_ndc_rel13,bench_line_cycles,512
-eolienne_ndc_rel13,cell_area_um2,256878
+eolienne_ndc_rel13,cell_area_um2,256903
 eolienne_ndc_rel13,core_area_um2,6.35333e+06
 eolienne_ndc_rel13,die_area_um2,6.88235e+06
 eolienne_ndc_rel13,excepted_endpoints,234
 eolienne_ndc_rel13,exceptions,15
-eolienne_ndc_rel13,hold_slack_ns,0.056927
+eolienne_ndc_rel13,hold_slack_ns,0.056883
 eolienne_ndc_rel13,max_delays_ns,62.121
 eolienne_ndc_rel13,period_ns,12.121
-eolienne_ndc_rel13,power_mw,145.045
-eolienne_ndc_rel13,setup_slack_ns,1.00426
+eolienne_ndc_rel13,power_mw,145.049
+eolienne_ndc_rel13,setup_slack_ns,1.0039
 eolienne_ndc_rel13,synth_cells,14620
 eolienne_ndc_rel13,timed_endpoints,17030
-eolienne_ndc_rel13,wire_length_um,2.04362e+06
+eolienne_ndc_rel13,wire_length_um,2.04369e+06
 eolienne_ndc_rel13_eco,bench_line_cycles,512
-eolienne_ndc_rel13_eco,cell_area_um2,256878
+eolienne_ndc_rel13_eco,cell_area_um2,256903
 eolienne_ndc_rel13_eco,core_area_um2,6.35333e+06
 eolienne_ndc_rel13_eco,die_area_um2,6.88235e+06
 eolienne_ndc_rel13_eco,excepted_endpoints,234
 eolienne_ndc_rel13_eco,exceptions,15
-eolienne_ndc_rel13_eco,hold_slack_ns,0.057112
+eolienne_ndc_rel13_eco,hold_slack_ns,0.057082
 eolienne_ndc_rel13_eco,max_delays_ns,62.121
 eolienne_ndc_rel13_eco,period_ns,12.121
-eolienne_ndc_rel13_eco,power_mw,145.064
-eolienne_ndc_rel13_eco,setup_slack_ns,0.9374
+eolienne_ndc_rel13_eco,power_mw,145.068
+eolienne_ndc_rel13_eco,setup_slack_ns,0.938366
 eolienne_ndc_rel13_eco,synth_cells,14623
 eolienne_ndc_rel13_eco,timed_endpoints,17040
-eolienne_ndc_rel13_eco,wire_length_um,2.04512e+06
+eolienne_ndc_rel13_eco,wire_length_um,2.04518e+06
