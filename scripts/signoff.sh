@@ -29,7 +29,7 @@ sign() {
 
 # shared sources and syntheses
 step shared shared make setup synth eco-sources build/eco/synth/eolienne_ndc.v hold-sources \
-  build/hold/synth/eolienne_ndc.v build/flow/sky130hd.lyt
+  build/hold/synth/eolienne_ndc.v "$PWD/build/flow/sky130hd.lyt"
 
 # release 1.0, then release 1.1 as an ECO on its layout; the stage margins
 # have no ECO stage to judge
