@@ -17,10 +17,30 @@ step() {
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
     echo "PASS $name ($((SECONDS - start)) s)" | tee -a $checks/$lane.steps
+    touch $checks/$name.passed
   else
     echo "FAIL $name ($((SECONDS - start)) s), see $log" | tee -a $checks/$lane.steps
     tail -n 15 "$log" | sed 's/^/    /'
+    touch $checks/$name.failed
   fi
+}
+
+# a step of another lane that this one needs: wait for it, and fail if it
+# failed (release 1.2 is frozen against release 1.1's layout, release 1.3
+# against release 1.2's)
+after() {
+  local name=$1
+  while [ ! -e $checks/$name.passed ] && [ ! -e $checks/$name.failed ]; do
+    sleep 10
+  done
+  if [ ! -e $checks/$name.passed ]; then
+    echo "$name failed"
+    return 1
+  fi
+}
+
+sign_after() {
+  after $1 && sign $2
 }
 
 sign() {
@@ -31,10 +51,11 @@ sign() {
 step shared shared make setup synth eco-sources build/eco/synth/eolienne_ndc.v hold-sources \
   build/hold/synth/eolienne_ndc.v "$PWD/build/flow/sky130hd.lyt"
 
-# release 1.0, then release 1.1 as an ECO on its layout; the stage margins
-# have no ECO stage to judge
+# release 1.0, then release 1.1 as an ECO on its layout, which release
+# 1.2's sign-off needs; the stage margins have no ECO stage to judge
 lane_base() {
   step base layout make place final views
+  step base eco_layout make eco eco-views
   step base command sign eolienne_ndc
   step base clock_slew make clock-slew
   step base layout_report make layout-report
@@ -44,7 +65,6 @@ lane_base() {
   step base four_state tools/four_state.sh rtl synth
   step base latency tests/latency/run.sh
   step base random_start tools/random_start.sh
-  step base eco_layout make eco eco-views
   step base eco_command sign eolienne_ndc_eco
   step base eco_clock_slew make eco-clock-slew
   step base eco_layout_report make eco-layout-report
@@ -58,7 +78,7 @@ lane_base() {
 # release 1.2: a new layout of release 1.1's function with its own clk tree
 lane_rel12() {
   step rel12 rel12_layout make rel12-final rel12-views rel12-pictures
-  step rel12 rel12_command sign eolienne_ndc_rel12
+  step rel12 rel12_command sign_after eco_layout eolienne_ndc_rel12
   step rel12 rel12_clock_slew make rel12-clock-slew
   step rel12 rel12_layout_report make rel12-layout-report
   step rel12 rel12_clock_breakdown make rel12-clock-breakdown
@@ -73,7 +93,7 @@ lane_rel12() {
 # metal-only ECO on its layout
 lane_rel13() {
   step rel13 rel13_layout make rel13-final rel13-views rel13-pictures
-  step rel13 rel13_command sign eolienne_ndc_rel13
+  step rel13 rel13_command sign_after rel12_layout eolienne_ndc_rel13
   step rel13 rel13_spares make rel13-spares rel13-spares-fault
   step rel13 rel13_clock_slew make rel13-clock-slew
   step rel13 rel13_layout_report make rel13-layout-report
