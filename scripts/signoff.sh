@@ -1,14 +1,16 @@
 #!/bin/bash
 # every release to GDS, the sign-off command on each and every own check
-# Releases 1.0 and 1.1, release 1.2, and releases 1.3 and 1.3.1 share no
-# layout, so they run as three lanes side by side, each at its pinned
-# thread counts, once the sources and syntheses they share are built.
+# Each release runs in a lane of its own, the five side by side at their
+# pinned thread counts once the sources and syntheses they share are built;
+# a lane waits for the layout of another that its own starts from or is
+# frozen against. The sign-off command spends most of its time in DRC on
+# one core, so each run takes 3 cores for the rest (SIGNOFF_JOBS).
 set -u
 cd "$(dirname "$0")/.."
 checks=build/signoff-checks
 rm -rf $checks
 mkdir -p $checks
-jobs=${SIGNOFF_JOBS:-5}
+jobs=${SIGNOFF_JOBS:-3}
 
 step() {
   local lane=$1 name=$2
@@ -26,7 +28,8 @@ step() {
 }
 
 # a step of another lane that this one needs: wait for it, and fail if it
-# failed (release 1.2 is frozen against release 1.1's layout, release 1.3
+# failed (release 1.1's and 1.3.1's layouts start from release 1.0's and
+# 1.3's, release 1.2 is frozen against release 1.1's layout and release 1.3
 # against release 1.2's)
 after() {
   local name=$1
@@ -39,8 +42,10 @@ after() {
   fi
 }
 
-sign_after() {
-  after $1 && sign $2
+run_after() {
+  local name=$1
+  shift
+  after $name && "$@"
 }
 
 sign() {
@@ -51,11 +56,9 @@ sign() {
 step shared shared make setup synth eco-sources build/eco/synth/eolienne_ndc.v hold-sources \
   build/hold/synth/eolienne_ndc.v "$PWD/build/flow/sky130hd.lyt"
 
-# release 1.0, then release 1.1 as an ECO on its layout, which release
-# 1.2's sign-off needs; the stage margins have no ECO stage to judge
+# release 1.0; the stage margins judge its stages
 lane_base() {
   step base layout make place final views
-  step base eco_layout make eco eco-views
   step base command sign eolienne_ndc
   step base clock_slew make clock-slew
   step base layout_report make layout-report
@@ -65,20 +68,26 @@ lane_base() {
   step base four_state tools/four_state.sh rtl synth
   step base latency tests/latency/run.sh
   step base random_start tools/random_start.sh
-  step base eco_command sign eolienne_ndc_eco
-  step base eco_clock_slew make eco-clock-slew
-  step base eco_layout_report make eco-layout-report
-  step base eco_clock_breakdown make eco-clock-breakdown
-  step base eco_rc make eco-rc-check
-  step base eco_scan make eco-scan
-  step base eco_four_state make eco-four-state
-  step base eco_latency make eco-latency
+}
+
+# release 1.1 as an ECO on release 1.0's layout; release 1.2's sign-off
+# needs it, and there are no ECO stages for the stage margins to judge
+lane_eco() {
+  step eco eco_layout run_after layout make eco eco-views
+  step eco eco_command sign eolienne_ndc_eco
+  step eco eco_clock_slew make eco-clock-slew
+  step eco eco_layout_report make eco-layout-report
+  step eco eco_clock_breakdown make eco-clock-breakdown
+  step eco eco_rc make eco-rc-check
+  step eco eco_scan make eco-scan
+  step eco eco_four_state make eco-four-state
+  step eco eco_latency make eco-latency
 }
 
 # release 1.2: a new layout of release 1.1's function with its own clk tree
 lane_rel12() {
   step rel12 rel12_layout make rel12-final rel12-views rel12-pictures
-  step rel12 rel12_command sign_after eco_layout eolienne_ndc_rel12
+  step rel12 rel12_command run_after eco_layout sign eolienne_ndc_rel12
   step rel12 rel12_clock_slew make rel12-clock-slew
   step rel12 rel12_layout_report make rel12-layout-report
   step rel12 rel12_clock_breakdown make rel12-clock-breakdown
@@ -89,11 +98,10 @@ lane_rel12() {
   step rel12 rel12_latency make rel12-latency
 }
 
-# release 1.3: release 1.2's flow with spare cells, then release 1.3.1 as a
-# metal-only ECO on its layout
+# release 1.3: release 1.2's flow with spare cells
 lane_rel13() {
   step rel13 rel13_layout make rel13-final rel13-views rel13-pictures
-  step rel13 rel13_command sign_after rel12_layout eolienne_ndc_rel13
+  step rel13 rel13_command run_after rel12_layout sign eolienne_ndc_rel13
   step rel13 rel13_spares make rel13-spares rel13-spares-fault
   step rel13 rel13_clock_slew make rel13-clock-slew
   step rel13 rel13_layout_report make rel13-layout-report
@@ -103,21 +111,27 @@ lane_rel13() {
   step rel13 rel13_scan make rel13-scan
   step rel13 rel13_four_state make rel13-four-state
   step rel13 rel13_latency make rel13-latency
-  step rel13 hold_layout make hold hold-views hold-pictures
-  step rel13 hold_command sign eolienne_ndc_rel13_eco
-  step rel13 hold_spares make hold-spares
-  step rel13 hold_clock_slew make hold-clock-slew
-  step rel13 hold_layout_report make hold-layout-report
-  step rel13 hold_clock_breakdown make hold-clock-breakdown
-  step rel13 hold_rc make hold-rc-check
-  step rel13 hold_scan make hold-scan
-  step rel13 hold_four_state make hold-four-state
-  step rel13 hold_latency make hold-latency
+}
+
+# release 1.3.1 as a metal-only ECO on release 1.3's layout
+lane_hold() {
+  step hold hold_layout run_after rel13_layout make hold hold-views hold-pictures
+  step hold hold_command sign eolienne_ndc_rel13_eco
+  step hold hold_spares make hold-spares
+  step hold hold_clock_slew make hold-clock-slew
+  step hold hold_layout_report make hold-layout-report
+  step hold hold_clock_breakdown make hold-clock-breakdown
+  step hold hold_rc make hold-rc-check
+  step hold hold_scan make hold-scan
+  step hold hold_four_state make hold-four-state
+  step hold hold_latency make hold-latency
 }
 
 lane_base &
+lane_eco &
 lane_rel12 &
 lane_rel13 &
+lane_hold &
 wait
 
 passed=$(cat $checks/*.steps | grep -c '^PASS')
