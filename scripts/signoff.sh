@@ -4,7 +4,8 @@
 # pinned thread counts once the sources and syntheses they share are built;
 # a lane waits for the layout of another that its own starts from or is
 # frozen against. The sign-off command spends most of its time in DRC on
-# one core, so each run takes 3 cores for the rest (SIGNOFF_JOBS).
+# one core, so each run takes 3 cores for the rest (SIGNOFF_JOBS); memory
+# allows three runs at once (SIGNOFF_RUNS).
 set -u
 cd "$(dirname "$0")/.."
 checks=build/signoff-checks
@@ -48,8 +49,24 @@ run_after() {
   after $name && "$@"
 }
 
+# at most SIGNOFF_RUNS sign-off runs at once: each takes up to 11 GB, and
+# five at once ran out of this machine's 47 GB
+runs=${SIGNOFF_RUNS:-3}
 sign() {
+  local slot=
+  while [ -z "$slot" ]; do
+    for index in $(seq 1 $runs); do
+      if mkdir $checks/slot.$index 2> /dev/null; then
+        slot=$checks/slot.$index
+        break
+      fi
+    done
+    [ -n "$slot" ] || sleep 10
+  done
   signoff run signoff/$1.toml --out build/signoff/$1 -j $jobs | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"
+  local status=$?
+  rmdir $slot
+  return $status
 }
 
 # shared sources and syntheses
