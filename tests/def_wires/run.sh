@@ -87,6 +87,48 @@ for item in cuts_over.txt:n_over:ov_a cuts_thru.txt:n_thru:th_a; do
   fi
 done
 
+# a kept pin named on a "keep" line stops the walk: without it the branch
+# of km_a runs on past the macro pin and takes the macro pin's wire
+cd "$cases" || exit 1
+python3 "$tool" cut layout_extra.def cuts_kmac_keep.txt "$build/cut_kmac_keep.def" "$build/cut_kmac_keep_report.txt" \
+  > "$build/cut_kmac_keep.log" 2>&1
+status=$?
+if [ $status = 0 ]; then
+  same cut_kmac_keep.def "$build/cut_kmac_keep.def" "cut cuts_kmac_keep.txt keeps n_kmac's wire to the macro pin (cut_kmac_keep.def)"
+else
+  verdict FAIL "cut cuts_kmac_keep.txt: exit $status, $(tail -n 1 "$build/cut_kmac_keep.log")"
+fi
+python3 "$tool" cut layout_extra.def cuts_kmac.txt "$build/cut_kmac.def" "$build/cut_kmac_report.txt" \
+  > "$build/cut_kmac.log" 2>&1
+status=$?
+block=$(sed -n '/^    - n_kmac /,/;$/p' "$build/cut_kmac.def" 2>/dev/null)
+if [ $status = 0 ] && [ -n "$block" ] && ! grep -q 'met2 ( 9000 12750 )' <<< "$block"; then
+  verdict pass "cut cuts_kmac.txt without the keep line takes the macro pin's wire, as the keep case guards against"
+else
+  verdict FAIL "cut cuts_kmac.txt: exit $status, n_kmac: $block"
+fi
+python3 "$tool" cut layout.def cuts_keep.txt "$build/cut_keep.def" "$build/cut_keep_report.txt" \
+  > "$build/cut_keep.log" 2>&1
+status=$?
+block=$(sed -n '/^    - n_stub /,/;$/p' "$build/cut_keep.def" 2>/dev/null)
+if [ $status = 0 ] && [ -n "$block" ] && ! grep -q 'ROUTED' <<< "$block"; then
+  verdict pass "cut cuts_keep.txt stops at the kept macro pin of n_stub, which cuts_stub.txt refuses, and leaves it unwired"
+else
+  verdict FAIL "cut cuts_keep.txt: exit $status, n_stub: $block"
+fi
+
+# a patch of kept wiring on met1 over a lost pin is cleared, and the net is
+# listed to be joined again
+python3 "$tool" cut layout_extra.def cuts_patch.txt "$build/cut_patch.def" "$build/cut_patch_report.txt" \
+  "$build/cut_patch_join.txt" > "$build/cut_patch.log" 2>&1
+status=$?
+if [ $status = 0 ] && [ "$(cat "$build/cut_patch_join.txt")" = "rewire n_pov" ] \
+    && grep -q "net n_pov ran over a lost pin" "$build/cut_patch.log"; then
+  same cut_patch.def "$build/cut_patch.def" "cut cuts_patch.txt clears n_pov's met1 patch off pv_a (cut_patch.def) and lists it to be joined again"
+else
+  verdict FAIL "cut cuts_patch.txt: exit $status, $(tail -n 1 "$build/cut_patch.log")"
+fi
+
 # refusals, each with its message and no output
 while read -r list expected; do
   out=$build/${list%.txt}.def
