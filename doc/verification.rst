@@ -308,6 +308,10 @@ starts from a freshly loaded status memory.
        read the status are sent with the mask clear
    * - Line length
      - ``LINE_BEATS`` of 256 with head 1 held
+   * - Head ends
+     - Nozzles 0, 2,047, 2,048 and 4,095 in lines of 512 beats, with each head
+       held in turn and then neither; the curves of nozzles 2,064 to 4,095
+       are loaded for this part
    * - Framing and memory
      - A held update without ``px_last``, consumed as before, and a memory
        write to the status memory that lands in a held head
@@ -317,7 +321,7 @@ starts from a freshly loaded status memory.
 
 Every part also checks that no sticky flag is set. The test was run against
 the release 1.1 RTL with the release 1.3.1 model and bench and fails there
-with 20 errors (run record ``runs/hold_test_release_rtl.txt``). With the
+with 22 errors (run record ``runs/hold_test_release_rtl.txt``). With the
 patched RTL, ``signoff run signoff/eolienne_ndc_rel13_eco.toml --only
 lock,design,bench,coverage,mutants`` passes: 12 runs, lines 419 of 419,
 branches 170 of 171 (the FIFO clear's ``else`` as above), mutants 28 of 30
@@ -333,12 +337,10 @@ edge in reset and ``merge`` is held in it, but that was not proved. The same
 draw leaves a survivor in the tile memory wrapper (``we0`` stuck at 0 in
 ``read_pending0``), which was not analysed.
 
-Known gaps of the test: head 1 is exercised on nozzles 2,048 to 2,063 only
-(nozzle 4,095 is never updated under a hold), a hold written directly after
-an update cannot take effect early in this RTL, since the next header waits
-for the update's write, and a core reset before the update's write loses the
-update in release 1.1 too, so only 3 of the 12 reset points tell the two
-releases apart.
+Known gaps of the test: a hold written directly after an update cannot take
+effect early in this RTL, since the next header waits for the update's write,
+and a core reset before the update's write loses the update in release 1.1
+too, so only 3 of the 12 reset points tell the two releases apart.
 
 Not verified
 ------------

@@ -1,7 +1,7 @@
 diff -ru a/tb/eolienne_ndc_tb.sv b/tb/eolienne_ndc_tb.sv
 --- a/tb/eolienne_ndc_tb.sv
 +++ b/tb/eolienne_ndc_tb.sv
-@@ -1992,6 +1992,202 @@
+@@ -1992,6 +1992,225 @@
      if (st_err_range !== 1'b0) report_error("st_err_range set by writes of HEAD_MASK");
    endtask
  
@@ -136,6 +136,29 @@ diff -ru a/tb/eolienne_ndc_tb.sv b/tb/eolienne_ndc_tb.sv
 +    settle("hold at 256 beats");
 +    check_no_errors("hold at 256 beats");
 +
++    // the far ends of the heads, nozzles 0 and 4,095, in lines of 512 beats, with the curves of nozzles 2,064 to
++    // 4,095 loaded too
++    for (int lane = 0; lane < 8; lane++) begin
++      words.delete();
++      repeat (254) words.push_back(curve_word(CurveIdentity));
++      send_memory(lane, 258, words);
++    end
++    stimulus.load_status(0, none);
++    send_register(8'h00, 512);
++    send_register(8'h11, 4);
++    set_failed('{0, 2047, 2048, 4095}, 1);
++    send_probe(512);
++    send_register(8'h11, 8);
++    set_failed('{0, 2047}, 1);
++    set_failed('{2048, 4095}, 0);
++    send_probe(512);
++    send_register(8'h11, 0);
++    set_failed('{2048, 4095}, 0);
++    send_probe(512);
++    send_register(8'h00, 258);
++    settle("hold at the head ends");
++    check_no_errors("hold at the head ends");
++
 +    // a held update without px_last is consumed as before
 +    stimulus.load_status(0, none);
 +    send_register(8'h11, 8);
@@ -204,7 +227,7 @@ diff -ru a/tb/eolienne_ndc_tb.sv b/tb/eolienne_ndc_tb.sv
    task automatic run_test(string name);
      case (name)
        "workload": test_workload();
-@@ -2006,6 +2202,7 @@
+@@ -2006,6 +2225,7 @@
        "sweep": test_sweep();
        "random": test_random();
        "mask": test_mask();
