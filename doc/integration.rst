@@ -532,8 +532,8 @@ models are in ``views/1.3.1/``. The two hold flops run on ungated ``clk``
 leaves and join chain 2, which grows from 511 to 513 flip-flops; the
 tester's chain lengths change accordingly. The figures below come from the
 hand-off views of the layouts of commit b2e4148 (run h04) and from the
-sign-off command in the clean-checkout ``make signoff`` of commit 9895733,
-which rebuilt those layouts to the byte.
+sign-off command in the clean-checkout ``make signoff`` of commits 9895733
+and 019e7c7, which rebuilt those layouts to the byte.
 
 .. list-table::
    :header-rows: 1
