@@ -400,7 +400,7 @@ views-refresh:
 # rc-check holds a table to the specification's targets on that layout.
 # margins derives each stage's setup margin from the run's stage and
 # sign-off slack, and check-margins holds a run to the margins in force.
-.PHONY: rc-fit rc-check rc-breakdown stage-slack margins check-margins
+.PHONY: rc-fit rc-check rc-breakdown stage-slack margins check-margins check-repair-margins
 
 RC_WORK := build/rcfit
 RC_DEF ?= $(FLOW_RESULTS)/6_final.def
@@ -464,8 +464,18 @@ MARGIN_SHEET ?= setup/margins.txt
 margins: stage-slack
 	tclsh scripts/derive_margins.tcl $(MARGIN_SHEET) $(MARGIN_SLACK)
 
+# the flow's repair targets, the largest margin of the tables that its
+# SETUP_MARGINS_FILE names, must be no lower than the variant's own margins
+check-repair-margins:
+	tables=$$($(FLOW_MAKE) print-SETUP_MARGINS_FILE | sed -n 's/^SETUP_MARGINS_FILE: //p'); \
+		test -n "$$tables" || { echo "check_repair_margins: the flow names no margin table"; exit 1; }; \
+		tclsh scripts/check_repair_margins.tcl $(MARGIN_SHEET) $$tables
+
 check-margins: stage-slack
-	tclsh scripts/check_margins.tcl $(MARGIN_SHEET) $(MARGIN_SLACK)
+	status=0; \
+		$(MAKE) --no-print-directory check-repair-margins || status=1; \
+		tclsh scripts/check_margins.tcl $(MARGIN_SHEET) $(MARGIN_SLACK) || status=1; \
+		exit $$status
 
 
 # release 1.1
@@ -1219,7 +1229,7 @@ rel14-check-placed-fault: $(REL14_RESULTS)/3_place.def
 # own checks, margins, hand-off views and pictures of release 1.4, at the
 # grade's clk period
 .PHONY: rel14-clock-slew rel14-layout-report rel14-clock-breakdown rel14-rc-check rel14-scan rel14-stage-slack \
-	rel14-margins rel14-check-margins rel14-views rel14-views-report rel14-views-refresh rel14-pictures \
+	rel14-margins rel14-check-margins rel14-check-repair-margins rel14-views rel14-views-report rel14-views-refresh rel14-pictures \
 	rel14-four-state rel14-latency rel14-paths
 REL14_SUB = $(REL14_MAKE) LAYOUT_CHECKS=$(abspath $(REL14))/checks
 REL14_VIEWS := views/1.4
@@ -1249,6 +1259,9 @@ rel14-margins:
 
 rel14-check-margins:
 	$(REL14_MAKE) MARGIN_WORK=$(abspath $(REL14))/margins MARGIN_SHEET=$(REL14_MARGINS) check-margins
+
+rel14-check-repair-margins:
+	$(REL14_MAKE) MARGIN_SHEET=$(REL14_MARGINS) check-repair-margins
 
 rel14-views:
 	$(REL14_SUB) VIEWS=$(abspath $(REL14))/views SCAN_CHAINS=$(REL14_REPORTS)/scan_chains.rpt views
