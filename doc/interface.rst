@@ -94,13 +94,19 @@ Ports
      - 1
      - ``clk``
      - No packet open, no pixel beat or memory operation in flight (also
-       high while the block waits for the first ``px_last`` after a reset)
+       high while the block waits for the first ``px_last`` after a reset).
+       It falls at the ``clk`` edge that takes a header without ``px_last``
+       or a status update. It rises at the latest of the edge that takes the
+       packet's last beat, the edge that writes the last beat in flight into
+       the FIFO or drops it, and the edge after the last memory write (sooner
+       where a held update or a range error leaves the last word unwritten)
    * - ``st_band``
      - out
      - 1
      - ``clk``
-     - A Lines packet is open, from its header until the beat with
-       ``px_last`` is taken
+     - A Lines packet is open, from the ``clk`` edge that takes its header
+       without ``px_last`` until the edge that takes the beat with
+       ``px_last``
    * - ``st_err_frame``
      - out
      - 1
@@ -120,20 +126,25 @@ Ports
      - out
      - 1
      - ``clk``
-     - Sticky: a head drive reset discarded pixel data
+     - Sticky: an ``hrst_n`` assertion began while the core was out of
+       reset
    * - ``st_head_line``
      - out
      - 1
      - ``clk``
      - The head drive is inside a line, from the ``hclk`` edge that takes a
        word without ``hd_last`` until the edge that takes a word with it,
-       seen two to three ``clk`` cycles late
+       seen two to three ``clk`` cycles late. An ``hrst_n`` assertion ends the
+       line. The flag is low while ``rst_n`` is low and until the fourth
+       ``clk`` edge after its release, and then follows the head drive again,
+       which may still be completing a line
    * - ``st_fifo_empty``
      - out
      - 1
      - ``clk``
      - The head FIFO is empty as seen from the core side, and high while the
-       FIFO is being cleared
+       FIFO is being cleared. It falls at the ``clk`` edge that writes a beat
+       into the empty FIFO
    * - ``scan_mode``
      - in
      - 1
@@ -159,9 +170,13 @@ Both streams use the valid/ready rule. A beat or word moves on a rising edge
 of its clock where valid and ready are both high. Once ``hd_valid`` is high,
 ``hd_data`` and ``hd_last`` hold until the word is taken. ``px_ready`` may
 rise and fall whatever ``px_valid`` does, and a source may drop ``px_valid``
-between beats. Every ``st_*`` output and ``px_ready`` comes straight from a
+between beats. A pixel beat that is not taken need not be held. While
+``px_ready`` is low the source may drop ``px_valid`` or change ``px_data`` and
+``px_last``. Every ``st_*`` output and ``px_ready`` comes straight from a
 register on ``clk``, and ``hd_valid``, ``hd_last`` and ``hd_data`` come from
-registers on ``hclk``.
+registers on ``hclk``. ``st_err_frame``, ``st_err_type`` and ``st_err_range``
+are set at the ``clk`` edge after the one that takes the beat that raises
+them, and one edge later for the upper word of a memory data beat.
 
 In functional use ``scan_mode`` and ``scan_en`` are held low and ``scan_in``
 is free. With ``scan_mode`` high and ``scan_en`` low the block works as in
@@ -293,7 +308,8 @@ Registers
      - ``[3:0]``
      - 0
      - Write 1 to clear ``st_err_frame`` ``[0]``, ``st_err_type`` ``[1]``,
-       ``st_err_range`` ``[2]`` and ``st_err_head`` ``[3]``
+       ``st_err_range`` ``[2]`` and ``st_err_head`` ``[3]``. A flag clears at
+       the ``clk`` edge after the one that takes the header
    * - 0x11
      - ``HEAD_MASK``
      - ``[3:0]``
@@ -518,9 +534,16 @@ own clock. Both clocks run while either reset is asserted.
      - Registers take their reset values, error flags clear and every pixel
        beat in flight is lost. ``px_ready`` is low from the assertion until
        the head FIFO has been cleared on both sides, and at least until the
-       second ``clk`` edge after the release. Memory contents are kept; a
-       memory write whose request was registered before the assertion
-       completes.
+       second ``clk`` edge after the release. The head side ends its part of
+       the clear only when it offers the last word of the line that it
+       completes. No packet of any kind is taken until the head drive has
+       taken every earlier word of that line. Memory contents are kept. Every
+       word of a data beat is written where at least two ``clk`` edges lie
+       between the edge that takes the beat and the assertion, and a status
+       update is completed where at least three lie between the edge that
+       takes its header and the assertion. Of later beats, the words that are
+       written follow on from the words before without a gap, and no other
+       word changes.
    * - ``rst_n`` released
      - The block drops every beat up to and including the first with
        ``px_last``, so a source that was not reset may be anywhere in a
@@ -528,20 +551,26 @@ own clock. Both clocks run while either reset is asserted.
        Null packet first.
    * - ``rst_n`` low, head side
      - A word already offered on ``hd_data`` stays offered until taken. Words
-       offered in the first three ``hclk`` cycles after the assertion may
-       still be words written before it. The block then completes the line of
+       loaded at the first three ``hclk`` edges after the assertion may still
+       be words written before it. The block then completes the line of
        the last word offered with words of level 0 and ``hd_last`` on its
        last word, so that line may end in blank words, and sends the lines
        that follow the reset. Lines in the FIFO whose first word was not
        offered by then are lost.
    * - ``hrst_n`` low
      - ``hd_valid`` falls, and the head FIFO is cleared on both sides.
-       Registers and memory contents are kept. The
-       core takes no pixel beat while the clear is under way, discards every
-       beat in flight and, once the clear is over, drops the rest of the
-       current line from the stream. ``st_err_head`` is set by every
-       ``hrst_n`` assertion that begins while the core is out of reset; a head
-       reset already under way when ``rst_n`` is released leaves it clear. The
+       Registers and memory contents are kept. ``px_ready`` falls within four
+       ``clk`` edges of the assertion and stays low while ``hrst_n`` is low
+       and until the clear is over, so no beat of any kind is taken in that
+       time. The core discards every beat in flight and, once the clear is
+       over, drops the rest of the current line from the stream. Where the
+       beats taken before the clear ended exactly at a line end, nothing is
+       dropped, and the first line sent is the first one whose first beat is
+       taken after the clear. ``st_err_head`` is set by every ``hrst_n``
+       assertion that begins while the core is out of reset, at the fourth
+       ``clk`` edge after it, or the fifth where the assertion falls in the
+       synchronizer's aperture. A head reset already under way when ``rst_n``
+       is released leaves it clear. The
        first word after the release is word 0 of a line, and no line begun
        before the assertion is sent. If ``px_last`` comes inside the line that
        is being dropped, the packet ends there and no blank beats are made.
