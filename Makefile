@@ -1135,7 +1135,7 @@ REL14_PATCHES := $(HOLD_PATCHES) $(wildcard eco/grade_rtl.patch)
 REL14_VARIANT := rel14
 REL14_RESULTS := $(FLOW_WORK)/results/sky130hd/eolienne_ndc/$(REL14_VARIANT)
 REL14_REPORTS := $(FLOW_WORK)/reports/sky130hd/eolienne_ndc/$(REL14_VARIANT)
-REL14_INPUTS := $(REL13_INPUTS) flow/rel14/config.mk
+REL14_INPUTS := $(REL13_INPUTS) flow/rel14/config.mk setup/margins_rel14.txt
 REL14_MAKE = CLK_PERIOD=$(REL14_PERIOD) $(MAKE) --no-print-directory FLOW_VARIANT=$(REL14_VARIANT) \
 	FLOW_CONFIG=flow/rel14/config.mk FLOW_NETLIST=$(REL14_SYNTH)/eolienne_ndc.v FLOW_STAMP=flow-$(REL14_VARIANT) \
 	FLOW_VARIANT_INPUTS="$(REL14_INPUTS)" LAYOUT_PICTURE=doc/rel14_layout.png
@@ -1203,8 +1203,8 @@ rel14-spares: $(REL14_RESULTS)/6_final.def
 rel14-ci-flow: rel14-sources
 	$(MAKE) --no-print-directory place rel14-place
 	status=0; \
-	for target in rel14-check-floorplan rel14-check-placed rel14-check-placed-fault rel14-spares-placed \
-			rel14-equivalence-placed rel14-signoff-early; do \
+	for target in rel14-check-repair-margins rel14-check-floorplan rel14-check-placed rel14-check-placed-fault \
+			rel14-spares-placed rel14-equivalence-placed rel14-signoff-early; do \
 		$(MAKE) --no-print-directory $$target || { echo "rel14-ci-flow: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -1287,14 +1287,15 @@ rel14-random-start: rel14-sources
 		tools/random_start.sh
 
 # worst setup paths at the slow corner by class of start and end unit, on a
-# stage's database as the flow times it (STAGE=3_place, 4_cts or 5_1_grt)
+# stage's database as the flow times it (STAGE=3_place, 4_cts or 5_1_grt),
+# against the stage's margin in force
 STAGE ?= 3_place
 rel14-paths:
 	mkdir -p $(REL14)/paths
 	PATHS_LAYOUT=$(REL14_RESULTS)/$(STAGE).odb PATHS_SDC=$(REL14_RESULTS)/$(STAGE).sdc PATHS_LIBS="$(PLACED_LIBERTY)" \
 		PATHS_TABLE=setup/layer_rc.tcl PATHS_PARASITICS=$(if $(filter 5_1_grt,$(STAGE)),global_routing,placement) \
-		PATHS_MARGIN=$$(awk '$$1 == "$(if $(filter 3_place,$(STAGE)),place,$(if $(filter 4_cts,$(STAGE)),cts,grt))" { print $$2 }' \
-			$(if $(wildcard $(REL14_MARGINS)),$(REL14_MARGINS),setup/margins_rel12.txt)) \
+		PATHS_MARGIN=$$(awk '$$1 == "$(if $(filter 3_place,$(STAGE)),place,$(if $(filter 4_cts,$(STAGE)),cts,grt))" \
+			&& $$2 > margin { margin = $$2 } END { print margin }' setup/margins_rel12.txt $(REL14_MARGINS)) \
 		PATHS_REPORT=$(REL14)/paths/$(STAGE).txt $(FLOW_SCRIPT_RUN) scripts/path_classes.tcl > $(REL14)/paths/$(STAGE).log 2>&1 \
 		|| { tail -n 5 $(REL14)/paths/$(STAGE).log; exit 1; }
 	grep -h '^path_classes:' $(REL14)/paths/$(STAGE).log

@@ -4,9 +4,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../rel13/config.mk
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/rel14/synth/eolienne_ndc.v
 export CLK_PERIOD = 10.0
 
-# setup margins in force: release 1.2's, until the grade's own are derived
-# from its first full run
-export SETUP_MARGINS_FILE = $(PROJECT_DIR)/setup/margins_rel12.txt
+# setup margins in force: at each stage the larger of release 1.2's and the
+# grade's own
+export SETUP_MARGINS_FILE = $(PROJECT_DIR)/setup/margins_rel12.txt $(PROJECT_DIR)/setup/margins_rel14.txt
 
 # gate copies at 35 fF in place of 45 fF. At 10 ns the placer spreads the
 # FIFO's word registers toward the quantizer, and at 45 fF the copies of
