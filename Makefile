@@ -196,6 +196,44 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
 	$(FLOW_MAKE) route
+	$(if $(filter 1,$(FLOW_ANTENNA_ECO)),$(MAKE) --no-print-directory antenna-eco)
+
+# antenna ECO on the routed database
+# The router's antenna check credits a driver's diffusion that reaches a
+# gate only through wires on the gate's own layer, and sign-off's check does
+# not. The nets that sign-off's check fails on the routed layout are routed
+# again off met4 in a scratch session (eco/antenna/route.tcl) and put back,
+# and the layout is checked again before it replaces the router's.
+.PHONY: antenna-eco
+ANTENNA_WORK = $(FLOW_WORK)/antenna/$(FLOW_VARIANT)
+ANTENNA_FIND = openroad -exit -no_init -threads 4 eco/antenna/find.tcl
+antenna-eco:
+	rm -rf $(ANTENNA_WORK)
+	mkdir -p $(ANTENNA_WORK)
+	cp $(FLOW_RESULTS)/5_route.odb $(ANTENNA_WORK)/router.odb
+	FLOW_ODB=$(ANTENNA_WORK)/router.odb FLOW_DEF=$(ANTENNA_WORK)/router.def $(FLOW_SCRIPT_RUN) flow/write_def.tcl \
+		> $(ANTENNA_WORK)/write_def.log 2>&1 || { tail -n 5 $(ANTENNA_WORK)/write_def.log; exit 1; }
+	ANTENNA_LEFS="$(FLOW_LEFS)" ANTENNA_DEF=$(ANTENNA_WORK)/router.def ANTENNA_REPORT=$(ANTENNA_WORK)/router.rpt \
+		ANTENNA_NETS=$(ANTENNA_WORK)/nets.txt $(ANTENNA_FIND) > $(ANTENNA_WORK)/find.log 2>&1 \
+		|| { tail -n 5 $(ANTENNA_WORK)/find.log; exit 1; }
+	grep -h '^antenna_find:' $(ANTENNA_WORK)/find.log
+	if [ ! -s $(ANTENNA_WORK)/nets.txt ]; then echo "antenna_eco: the router's layout stands"; exit 0; fi; \
+	ANTENNA_LEFS="$(FLOW_LEFS)" ANTENNA_DEF=$(ANTENNA_WORK)/router.def ANTENNA_NETS=$(ANTENNA_WORK)/nets.txt \
+		ANTENNA_GUIDES=$(ANTENNA_WORK)/route.guide ANTENNA_DRC=$(ANTENNA_WORK)/route_drc.rpt \
+		ANTENNA_ROUTED=$(ANTENNA_WORK)/routed.def $(FLOW_SCRIPT_RUN) eco/antenna/route.tcl > $(ANTENNA_WORK)/route.log 2>&1 \
+		|| { tail -n 5 $(ANTENNA_WORK)/route.log; exit 1; }; \
+	grep -h '^antenna_route:' $(ANTENNA_WORK)/route.log; \
+	python3 eco/antenna/splice.py $(ANTENNA_WORK)/router.def $(ANTENNA_WORK)/routed.def $(ANTENNA_WORK)/nets.txt \
+		$(ANTENNA_WORK)/spliced.def || exit 1; \
+	ANTENNA_LEFS="$(FLOW_LEFS)" ANTENNA_DEF=$(ANTENNA_WORK)/spliced.def ANTENNA_REPORT=$(ANTENNA_WORK)/spliced.rpt \
+		ANTENNA_NETS=$(ANTENNA_WORK)/left.txt $(ANTENNA_FIND) > $(ANTENNA_WORK)/left.log 2>&1 \
+		|| { tail -n 5 $(ANTENNA_WORK)/left.log; exit 1; }; \
+	grep -h '^antenna_find:' $(ANTENNA_WORK)/left.log; \
+	if [ -s $(ANTENNA_WORK)/left.txt ]; then echo "antenna_eco: nets still break a rule"; exit 1; fi; \
+	ECO_LEFS="$(FLOW_LEFS)" ECO_DEF=$(ANTENNA_WORK)/spliced.def ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
+		$(FLOW_SCRIPT_RUN) eco/antenna/write_layout.tcl > $(ANTENNA_WORK)/write_layout.log 2>&1 \
+		|| { tail -n 5 $(ANTENNA_WORK)/write_layout.log; exit 1; }; \
+	echo "antenna_eco: $$(wc -w < $(ANTENNA_WORK)/nets.txt) nets routed again, the layout replaces the router's"
 
 $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/6_*
@@ -1135,8 +1173,9 @@ REL14_PATCHES := $(HOLD_PATCHES) $(wildcard eco/grade_rtl.patch)
 REL14_VARIANT := rel14
 REL14_RESULTS := $(FLOW_WORK)/results/sky130hd/eolienne_ndc/$(REL14_VARIANT)
 REL14_REPORTS := $(FLOW_WORK)/reports/sky130hd/eolienne_ndc/$(REL14_VARIANT)
-REL14_INPUTS := $(REL13_INPUTS) flow/rel14/config.mk setup/margins_rel14.txt
-REL14_MAKE = CLK_PERIOD=$(REL14_PERIOD) $(MAKE) --no-print-directory FLOW_VARIANT=$(REL14_VARIANT) \
+REL14_INPUTS := $(REL13_INPUTS) flow/rel14/config.mk setup/margins_rel14.txt \
+	eco/antenna/find.tcl eco/antenna/route.tcl eco/antenna/splice.py eco/antenna/write_layout.tcl
+REL14_MAKE = CLK_PERIOD=$(REL14_PERIOD) $(MAKE) --no-print-directory FLOW_VARIANT=$(REL14_VARIANT) FLOW_ANTENNA_ECO=1 \
 	FLOW_CONFIG=flow/rel14/config.mk FLOW_NETLIST=$(REL14_SYNTH)/eolienne_ndc.v FLOW_STAMP=flow-$(REL14_VARIANT) \
 	FLOW_VARIANT_INPUTS="$(REL14_INPUTS)" LAYOUT_PICTURE=doc/rel14_layout.png
 
