@@ -463,11 +463,12 @@ plan was corrected for each fault.
        full run. The work stopped after one change, with +0.587 ns of worst
        placed slack, once the first full layout met setup at sign-off. On
        the final layout the worst placed slack is +0.601 ns against the
-       grade's own margin of 1.04 ns, with 126 endpoints under it, so the
-       rule stands open; each of them met setup at sign-off.
+       1.31 ns in force, with 322 endpoints under it (126 under the grade's
+       own 1.04 ns), so the rule stands open; each of them met setup at
+       sign-off.
      - The trial placement's slack table (run rg01), sign-off setup of the
        first full layout (+0.497 ns at ss, run rg02), the final layout's
-       placed slack and sign-off (+0.714 ns at ss, run rg04), and ``make
+       placed slack and sign-off (+0.902 ns at ss, run rg05), and ``make
        rel14-check-margins`` on the grade's final layout
    * - H4
      - Counted from the clock port, the output delays would leave ``st_*``

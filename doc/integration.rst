@@ -78,11 +78,12 @@ routed block and ``make views`` its views.
        the rest in ``build/hold/views`` after ``make hold hold-views``
    * - Release 1.4 change and flow
      - ``eco/grade_rtl.patch`` over release 1.3.1's patches (``make
-       rel14-sources``), and ``flow/rel14/`` (release 1.3's flow with spares
-       at a ``clk`` period of 10 ns)
+       rel14-sources``), ``flow/rel14/`` (release 1.3's flow with spares
+       at a ``clk`` period of 10 ns) and the antenna ECO after routing
+       (``eco/antenna/``)
    * - Release 1.4 views
      - ``views/1.1/eolienne_ndc.lef``, which release 1.4's abstract equals,
-       ``views/1.4/`` (timing models of run rg04), and the rest in
+       ``views/1.4/`` (timing models of run rg05), and the rest in
        ``build/rel14/views`` after ``make rel14-final rel14-views``
 
 Views
@@ -566,10 +567,8 @@ Release 1.4 is a 100 MHz speed grade of release 1.3.1's function (the plan's
 section Release 1.4). ``clk`` runs at 10 ns, and ``hclk`` at 20 ns and the
 scan shift at 50 ns as before. The block is laid out again by the flow
 variant ``rel14`` on release 1.0's outline, pins, macro places and power
-grid. The figures below come from the grade's final layout, run rg04, and
-from the full sign-off run on it, which gave SIGNOFF PASS with 31 checks. The
-clean-checkout ``make signoff`` of commit 19b3e08 rebuilt that layout to the
-byte and gave SIGNOFF PASS with the same figures
+grid. The figures below come from the grade's final layout, run rg05, and
+from the full sign-off run on it, which gave SIGNOFF PASS with 31 checks
 (``runs/release_1.4_signoff.txt``).
 
 Views and constraints
@@ -622,7 +621,7 @@ As in every release, the handed constraints add the arrival at the reference
 register (the register nearest the mean) to each input delay and take it from
 each output delay. The top level clocks its port registers to these figures.
 
-.. list-table:: Clock arrivals in ``func``, release 1.3.1 against release 1.4 (run rg04)
+.. list-table:: Clock arrivals in ``func``, release 1.3.1 against release 1.4 (run rg05)
    :header-rows: 1
 
    * - Figure
@@ -632,82 +631,82 @@ each output delay. The top level clocks its port registers to these figures.
    * - ``clk`` reference arrival, min and max
      - ss
      - 2.8882 and 3.1923 ns
-     - 2.7368 and 3.0249 ns
+     - 2.7411 and 3.0296 ns
    * - ``clk`` reference arrival, min and max
      - ff
      - 1.0492 and 1.1596 ns
-     - 1.0001 and 1.1054 ns
+     - 1.0026 and 1.1082 ns
    * - ``hclk`` reference arrival, min and max
      - ss
      - 1.6036 and 1.7724 ns
-     - 1.7056 and 1.8851 ns
+     - 1.7079 and 1.8877 ns
    * - ``hclk`` reference arrival, min and max
      - ff
      - 0.5560 and 0.6145 ns
-     - 0.5890 and 0.6510 ns
+     - 0.5896 and 0.6516 ns
    * - ``clk`` mean insertion (sign-off)
      - ss, tt, ff
      - 3.040, 1.675, 1.104 ns
-     - 2.881, 1.594, 1.053 ns
+     - 2.885, 1.601, 1.055 ns
    * - ``hclk`` mean insertion (sign-off)
      - ss, tt, ff
      - 1.665, 0.893, 0.585 ns
-     - 1.746, 0.935, 0.608 ns
+     - 1.745, 0.935, 0.607 ns
    * - ``clk`` port skew (sign-off)
      - ss
      - 0.149 ns
-     - 0.207 ns
+     - 0.226 ns
 
 The reference arrivals are the ``block_sdc:`` lines of the view logs
 (``build/rel14/views/work`` and ``build/hold/views/work``, files
 ``func_ss_100C_1v60.log`` and ``func_ff_n40C_1v95.log``). Release 1.4's
-reference registers are ``u_window.out_g[80]`` at ss and
-``u_window.gen_split[6].weights[11]`` at ff for ``clk``, and
+reference registers are ``u_window.w1_blank`` at ss and
+``u_window.w1_v[71]`` at ff for ``clk``, and
 ``u_fifo.line_left[4]`` for ``hclk``. The means and the port skew are from
 sign-off's clocks check. Against release 1.3.1 the ``clk`` reference arrives
-0.15 to 0.17 ns earlier at ss and 0.05 ns earlier at ff, and the ``hclk``
-reference 0.10 to 0.11 ns later at ss and 0.03 to 0.04 ns later at ff. The
-``clk`` port registers spread over 0.207 ns at ss, inside the 0.5 ns that
+0.15 to 0.16 ns earlier at ss and 0.05 ns earlier at ff, and the ``hclk``
+reference 0.10 to 0.12 ns later at ss and 0.03 to 0.04 ns later at ff. The
+``clk`` port registers spread over 0.226 ns at ss, inside the 0.5 ns that
 sign-off allows, and the top level should leave that spread in its own
 budgets.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Sign-off's power check gives 155.146 mW at 100 MHz on the workload run, in
+Sign-off's power check gives 155.083 mW at 100 MHz on the workload run, in
 ``func`` at tt. Sign-off adds the specification's 10 mW to every memory on
 top of the power that the memory's Liberty view gives at the workload (run
 rg04's record). The internal, switching and leakage parts therefore add up
-to 55.146 mW, the block at the workload with each memory at its own power,
+to 55.083 mW, the block at the workload with each memory at its own power,
 while the groups add up to the total with the ten memories' 100 mW.
 
-.. list-table:: Power at the workload, 100 MHz (sign-off's power check, run rg04)
+.. list-table:: Power at the workload, 100 MHz (sign-off's power check, run rg05)
    :header-rows: 1
 
    * - Part
      - Power
    * - Internal
-     - 40.989 mW
+     - 40.959 mW
    * - Switching
-     - 13.987 mW
+     - 13.955 mW
    * - Leakage
      - 0.169 mW
    * - Clock tree
-     - 8.199 mW
+     - 8.119 mW
    * - Sequential
-     - 9.010 mW
+     - 9.044 mW
    * - Combinational
-     - 9.042 mW
+     - 9.027 mW
    * - Memories, with 10 mW added to each
      - 128.894 mW
    * - Total
-     - 155.146 mW
+     - 155.083 mW
 
 The memories' own power at the workload is in sign-off's instance table
 (``build/signoff/eolienne_ndc_rel14/power/instances.tsv``). The shares are
-of the block's 55.146 mW at the workload.
+of the block's 55.083 mW at the workload.
 
-.. list-table:: Memory power at the workload, 100 MHz (sign-off's instance table, run rg04)
+.. list-table:: Memory power at the workload, 100 MHz (sign-off's instance table, run rg05)
    :header-rows: 1
 
    * - Memory
@@ -717,28 +716,28 @@ of the block's 55.146 mW at the workload.
    * - ``gen_lane[0]`` to ``gen_lane[7]``, ``u_lane.gen_col[0].u_curve_sram.u_macro``
      - 512x32
      - 2.7818 to 2.7820 mW each
-     - 5.045% each
+     - 5.050 to 5.051% each
    * - ``u_config.u_status_sram.u_macro``
      - 512x32
      - 2.7829 mW
-     - 5.047%
+     - 5.052%
    * - ``u_dither.u_tile_sram.u_macro``
      - 256x32
-     - 3.8559 mW
-     - 6.992%
+     - 3.8558 mW
+     - 7.000%
    * - All ten
      -
      - 28.894 mW
-     - 52.4%
+     - 52.5%
 
 The IR drop is signed off with the specification's 10 mW per memory, which
 sign-off adds to the memory's own power, so its memories draw 12.78 mW (a
 512x32) and 13.86 mW (the 256x32). The drop at the memories' own workload
 power is an estimate, made with ``scripts/ir_estimate.tcl`` (``make
-rel14-ir-estimate``, results in ``build/rel14/ir``) on run rg04's layout.
+rel14-ir-estimate``, results in ``build/rel14/ir``) on run rg05's layout.
 Both feed each rail at its met5 straps with ideal supplies.
 
-.. list-table:: Static IR drop of run rg04
+.. list-table:: Static IR drop of run rg05
    :header-rows: 1
 
    * - Memories
@@ -750,7 +749,7 @@ Both feed each rail at its met5 straps with ideal supplies.
      - 1.216 mV (0.067556%) at ``u_dither.u_tile_sram.u_macro``
      - sign-off's ir check
    * - Own power at the workload, estimate
-     - 0.380 mV (0.0211%) on a cell rail at (2128.65, 911.20) um
+     - 0.374 mV (0.0208%) on a cell rail at (2128.65, 911.20) um
      - 0.338 mV (0.0188%) at ``u_dither.u_tile_sram.u_macro``
      - ``make rel14-ir-estimate``
    * - 10 mW each, estimate
@@ -762,7 +761,7 @@ The estimate loads every standard cell with the timer's power at the
 workload's pin activity (sign-off's activity table of the same run) at tt,
 with the nominal parasitics of ``build/rel14/views``, and each memory with its
 own power from the instance table or with ``MACRO_MW`` each. Its power is
-54.983 mW against the instance table's 55.146 mW (-0.30%), and the script
+54.921 mW against the instance table's 55.083 mW (-0.30%), and the script
 fails beyond 3%. The cuts take the kit's nominal resistance. The limit is 3%
 of the supply on each rail, so the top's grid may take up to 2.9% of the
 supply down to the straps, as for release 1.0.
@@ -770,7 +769,7 @@ supply down to the straps, as for release 1.0.
 Spares
 ~~~~~~
 
-``make rel14-spares`` writes the spare inventory of run rg04 to
+``make rel14-spares`` writes the spare inventory of run rg05 to
 ``build/rel14/spares.txt``, in the form of release 1.3's, as the hand-off
 list for later fixes. It holds 260 groups of 13 cells, 3,380 spares, all
 free, and every standard cell lies within 97.2 um of a group

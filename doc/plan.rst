@@ -874,7 +874,8 @@ Timing at 10 ns
      - Set by the head drive and the tester
    * - Stage margins after placement, the tree and global routing
      - Release 1.2's 1.31, 0.81 and 0.39 ns
-     - Derived again on the grade's flow
+     - 1.31, 0.97 and 0.41 ns, the larger of release 1.2's and the grade's
+       own at each stage
      - The loss to sign-off is measured on each flow
    * - Clock tree goals, insertion and skew figure
      - 3.5 and 0.47 ns
@@ -979,13 +980,15 @@ risks are the window's join across all lanes, the fan-out of the status word,
 the half-cycle memory reads at 5 ns and the clock gate enables, which lose the
 tree's delay to the gate.
 
-On the grade's final layout (run rg04) the worst placed slack is +0.601 ns,
-again in a lane's interpolation multiply, against the grade's own placement
-margin of 1.04 ns, and 126 of 12,068 endpoints are under that margin: 24 in
-the lanes, 95 in the window (the neighbour sums and the gain multiply) and 7
-from ``px_valid``. Every one of them met setup at sign-off (+0.714 ns at ss,
-worst from ``px_data[62]`` to ``px_ready``), but the rule is not met and
-stands open.
+On the grade's final layout (run rg05), whose placement is that of run rg04,
+the worst placed slack is +0.601 ns, again in a lane's interpolation multiply.
+The placement margin in force is 1.31 ns (section Stage margins), and 322 of
+12,068 endpoints are under it: 53 in the lanes, 197 in the window (the
+neighbour sums and the gain multiply), 58 from the window to the FIFO, 10
+from ``px_*`` and 4 from the ingress to the lanes. Of them, 126 are also under
+the grade's own placement margin of 1.04 ns. Every one of them met setup at
+sign-off (+0.902 ns at ss, worst from ``px_data[61]`` to ``px_ready``), but
+the rule is not met and stands open.
 
 Clock tree and core
 ~~~~~~~~~~~~~~~~~~~
@@ -995,8 +998,8 @@ design load at 35 fF in place of 45 fF. At 10 ns the placer pulls the FIFO's
 word registers toward the quantizer, and a 45 fF copy of a word gate then
 drove leaves 200 um apart and arrived 0.15 ns after every other branch, for a
 skew figure of 0.603 ns (run rg02). At 30 fF the window's light copies beside
-their taps arrived early instead. At 35 fF the skew figure is 0.356 ns and
-the mean insertion 2.881 ns at ss (runs rg03 and rg04).
+their taps arrived early instead. At 35 fF the skew figure is 0.421 ns and
+the mean insertion 2.885 ns at ss on the final layout (run rg05).
 
 The floorplan sizes the core from the netlist's area at 46%, and the grade's
 netlist is larger, which widened the core by 4.6 um and moved both ends of
@@ -1007,18 +1010,39 @@ and its utilization at the floorplan is 46.06%.
 Stage margins
 ~~~~~~~~~~~~~
 
-``rel14`` keeps release 1.2's margins (1.31 ns after placement, 0.81 ns
-after the tree and 0.39 ns after global routing, ``setup/margins_rel12.txt``)
-as its repair targets. The grade's own margins were derived by ``make
-rel14-margins`` from the slack at each stage and at sign-off of the 30 fF
-layout of run rg03, with the window at least a quarter of the grade's period
-(2.5 ns), and again on the final layout of run rg04, keeping the larger of
-each stage's figures: 1.04 ns after placement, 0.97 ns after the tree and
-0.41 ns after global routing (``setup/margins_rel14.txt``). The repair
-targets are the larger at placement, 0.16 ns under the grade's own after the
-tree and 0.02 ns under after global routing. ``make rel14-check-margins``
-holds the final layout to the grade's margins and passes: no endpoint that
-met a stage's margin fails setup at sign-off.
+The grade's own margins were derived by ``make rel14-margins`` from the slack
+at each stage and at sign-off of the 30 fF layout of run rg03, with the window
+at least a quarter of the grade's period (2.5 ns), and again on the layout of
+run rg04, keeping the larger of each stage's figures: 1.04 ns after placement,
+0.97 ns after the tree and 0.41 ns after global routing
+(``setup/margins_rel14.txt``). ``rel14`` names both that sheet and release
+1.2's (1.31, 0.81 and 0.39 ns) in ``SETUP_MARGINS_FILE``, and each stage
+repairs, and recovers power, down to the larger of the two: 1.31 ns after
+placement, 0.97 ns after the tree and 0.41 ns after global routing. Every
+margin check first holds a variant's repair targets to its own sheet (``make
+check-repair-margins``), and fails where one is lower. ``make
+rel14-check-margins`` then holds the final layout (run rg05) to the grade's
+margins and passes: no endpoint that met a stage's margin fails setup at
+sign-off.
+
+Antenna ECO
+~~~~~~~~~~~
+
+The router's antenna check credits a driver's diffusion to a gate that the
+driver reaches only through wires on the gate's own layer, and sign-off's
+check does not. A memory's data and address pins are on met4, so every micron
+of met4 on such a net counts against the pins' gates alone, whose area the
+flow's copies of the memories' LEFs give as 0.06 um2 a pin. ``rel14`` therefore ends its routing
+step with an ECO on the routed database (``make antenna-eco``, with
+``FLOW_ANTENNA_ECO=1``). Sign-off's check lists the nets that break a rule
+(``eco/antenna/find.tcl``). A scratch session routes them again with every
+other net held and met4 blocked over their area, but within 5 um of a macro's
+pin (``eco/antenna/route.tcl``), so that their runs go on met2 and met3. The
+routes are spliced back, the layout is checked again, and it replaces the
+router's only if no net breaks a rule. On run rg05 the ECO routed one net
+again, write data bit 18 into the memories of lanes 6 and 7 and the tile
+memory (``net1672``), whose route had climbed to met4 twice on its way from
+its driver.
 
 FIFO at the 2:1 ratio
 ~~~~~~~~~~~~~~~~~~~~~

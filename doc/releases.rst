@@ -340,19 +340,14 @@ grid; its abstract equals release 1.1's to the byte and its timing models are
 its own (``views/1.4``). The plan's section Release 1.4 derives the budgets
 at 10 ns, the FIFO's credit loop and the reset lengths.
 
-The figures come from the full sign-off run of run rg04 in the working
-folder on commit 19b3e08 (``runs/rg04_release_1.4.rst``), which gave SIGNOFF
-PASS with 31 checks, the goals of period, insertion, skew figure and outline
-included. The clean-checkout ``make signoff`` of the same commit (1 h 30 min,
-at most three sign-off runs at once, ``runs/release_1.4_signoff.txt``)
-rebuilt releases 1.0 to 1.3.1 to the byte against the working build of
-d2058d0 (DEF, netlists, the constraints their flows wrote and the syntheses;
-GDS apart from header dates), built release 1.4 equal to run rg04's layout,
-and gave SIGNOFF PASS on all six configurations with the same figures, the
-goals and the record check included. The clone stood apart from the locked
-files, so its lock checks had nothing to compare; they pass in the working
-checkout at that commit. Every own check passed but the listed wire-delay
-check on each of the six layouts (58 passed, 6 failed).
+The figures come from the full sign-off run of run rg05 in the working
+folder (``runs/rg05_own_margins.rst``), which gave SIGNOFF PASS with 31
+checks, the goals of period, insertion, skew figure and outline included.
+Each stage of ``rel14`` repairs to the larger of release 1.2's and the
+grade's own margins (1.31, 0.97 and 0.41 ns), and an antenna ECO on the
+routed database routes again the nets that sign-off's antenna check fails
+(one on run rg05). The clean-checkout ``make signoff`` that confirms the
+release is recorded in ``runs/release_1.4_signoff.txt``.
 
 .. image:: rel14_spares.png
    :width: 600
@@ -374,23 +369,23 @@ rel14-pictures``).
    * - Setup slack at ss, ``func`` and ``shift``; hold at ff
      - >= 0
      - +0.938, +22.669; +0.057 ns
-     - +0.714, +22.674; +0.083 ns
+     - +0.902, +22.695; +0.079 ns
    * - ``clk`` insertion at ss, mean; skew figure
      - 3.5, 0.47 ns
      - 3.040, 0.436 ns
-     - 2.881, 0.356 ns
+     - 2.885, 0.421 ns
    * - Clock slew at typical
      - 150 ps
      - 131 ps
-     - 128.6 ps
+     - 129.4 ps
    * - Power at the workload; IR drop at 10 mW a macro
      - recorded; 3% per rail
      - 145.068 mW; 0.064%
-     - 155.146 mW; 0.068%
+     - 155.083 mW; 0.068%
    * - Cells placed; spare groups
      -
      - 22,750; 257
-     - 23,967; 260
+     - 24,207; 260
    * - Latency at eight and four lanes; line time
      - 12 cycles; 512 cycles
      - 10, 12; 512
@@ -401,10 +396,11 @@ runs unchanged at 10 ns and again at 10.01 ns so that the clocks' phase walks
 through every alignment (the verification document, section Release 1.4).
 The tree keeps release 1.2's method with gate copies at 35 fF, between the
 late FIFO copies at 45 fF and the early window copies at 30 fF (run rg03).
-No violation was left on the routed layout for an ECO stage.
+The antenna ECO routed one memory write data net again off met4
+(``net1672``). No other violation was left on the routed layout.
 
-Open: the wire-delay check (489 of 1,000, the listed miss). The plan's rule
+Open: the wire-delay check (525 of 1,000, the listed miss). The plan's rule
 that RTL work goes on until placed slack at ss reaches the placement margin
 was not carried through: the worst placed slack is +0.601 ns against the
-grade's derived 1.04 ns, with 126 of 12,068 endpoints under it, each of which
-met setup at sign-off (run rg04).
+1.31 ns in force, with 322 of 12,068 endpoints under it (126 under the
+grade's own 1.04 ns), each of which met setup at sign-off (run rg05).

@@ -477,11 +477,11 @@ survivor is gone. That mutant (``drained`` stuck at 1 in ``!drained`` of
 longer drawn. Its hand-made counterparts M1 and M2 in the table below still
 survive.
 
-The full sign-off of the grade's final layout (run rg04, commit 19b3e08)
-passed the bench, coverage, mutants, gate simulation (24 of 24, the twelve
-runs on the synthesized and on the final netlist), equivalence and the
-comparison with the RTL. That comparison is not a full proof, since 1,053 of
-its 11,683 compare points rest on 20,000 random cycles. By the design's bench alone, which is what binds at a release, lines
+The full sign-off of the grade's final layout (run rg05) passed the bench,
+coverage, mutants, gate simulation (24 of 24, the twelve runs on the
+synthesized and on the final netlist), equivalence and the comparison with
+the RTL. That comparison is not a full proof, since 1,049 of its 11,683
+compare points rest on 20,000 random cycles. By the design's bench alone, which is what binds at a release, lines
 were at 100.0%, branches at 99.4%, mutants at 93.3% over all modules and
 100.0% in control logic. Its two survivors are those of release 1.3.1 and
 are the first two rows of the release 1.0 table above, where their reasons

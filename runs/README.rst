@@ -6,10 +6,10 @@ slow corner (ss, 100 C, 1.60 V) and hold at the fast corner, in ns, with the
 constraints' uncertainty and derates. Area is the standard-cell area in um2,
 macros excluded. Each run has a record in this folder. ``signoff.csv`` holds
 each configuration's figures of its last recorded sign-off run (release 1.0's
-of r20, release 1.4's of rg04), ``r20_signoff.txt`` the verdict lines of the
+of r20, release 1.4's of rg05), ``r20_signoff.txt`` the verdict lines of the
 ``make signoff`` that released r20, ``r05_signoff.txt`` those of r05, and
 ``release_1.1_signoff.txt`` to ``release_1.4_signoff.txt`` those of each
-later release.
+later release, and ``rg04_signoff.txt`` those of run rg04.
 ``eco_mask_test_release_rtl.txt`` holds the release 1.1 bench run ``mask``
 made against the release 1.0 RTL. Runs r07 and r08 were timed only by the flow's
 final report, marked (flow), and the DRC figure of r07 to r09 is the
@@ -437,5 +437,14 @@ times it (placed WNS) before any sign-off run.
      - 155.146
      - 2.881, 0.356
      - +0.714, +0.083
-     - ``rg04_release_1.4.rst``, ``rg04_paths.txt``,
+     - ``rg04_release_1.4.rst``, ``rg04_paths.txt``, ``rg04_signoff.txt``
+   * - rg05
+     - ed7e085
+     - Release 1.4 repaired to its own stage margins after the tree and on
+       the global routes, the antenna ECO on the routed database, full
+       sign-off in the working folder, SIGNOFF PASS
+     - 155.083
+     - 2.885, 0.421
+     - +0.902, +0.079
+     - ``rg05_own_margins.rst``, ``rg05_paths.txt``,
        ``release_1.4_signoff.txt``

@@ -8,7 +8,7 @@ core width (run rg03), release 1.3's flow with spares at a ``clk`` period of
 the working folder (``signoff run signoff/eolienne_ndc_rel14.toml
 --record``, 32 minutes beside the own checks and a CI run) gave SIGNOFF PASS
 with 31 checks, the goals included; its verdict lines are in
-``runs/release_1.4_signoff.txt`` and its worst paths in
+``runs/rg04_signoff.txt`` and its worst paths in
 ``runs/rg04_paths.txt``. The clean-checkout ``make signoff`` of the same
 commit rebuilt this layout to the byte, and releases 1.0 to 1.3.1 to the byte
 too, and gave SIGNOFF PASS on all six configurations with the same figures

@@ -70,16 +70,16 @@ eolienne_ndc_rel13_eco,synth_cells,14623
 eolienne_ndc_rel13_eco,timed_endpoints,17040
 eolienne_ndc_rel13_eco,wire_length_um,2.04518e+06
 eolienne_ndc_rel14,bench_line_cycles,512
-eolienne_ndc_rel14,cell_area_um2,261072
+eolienne_ndc_rel14,cell_area_um2,263323
 eolienne_ndc_rel14,core_area_um2,6.35333e+06
 eolienne_ndc_rel14,die_area_um2,6.88235e+06
 eolienne_ndc_rel14,excepted_endpoints,234
 eolienne_ndc_rel14,exceptions,15
-eolienne_ndc_rel14,hold_slack_ns,0.082538
+eolienne_ndc_rel14,hold_slack_ns,0.07862
 eolienne_ndc_rel14,max_delays_ns,60
 eolienne_ndc_rel14,period_ns,10
-eolienne_ndc_rel14,power_mw,155.146
-eolienne_ndc_rel14,setup_slack_ns,0.713803
+eolienne_ndc_rel14,power_mw,155.083
+eolienne_ndc_rel14,setup_slack_ns,0.901556
 eolienne_ndc_rel14,synth_cells,15915
 eolienne_ndc_rel14,timed_endpoints,17080
-eolienne_ndc_rel14,wire_length_um,2.07328e+06
+eolienne_ndc_rel14,wire_length_um,2.07186e+06
