@@ -567,9 +567,9 @@ Release 1.4 is a 100 MHz speed grade of release 1.3.1's function (the plan's
 section Release 1.4). ``clk`` runs at 10 ns, and ``hclk`` at 20 ns and the
 scan shift at 50 ns as before. The block is laid out again by the flow
 variant ``rel14`` on release 1.0's outline, pins, macro places and power
-grid. The figures below come from the grade's final layout, run rg05, and
-from the full sign-off run on it, which gave SIGNOFF PASS with 31 checks
-(``runs/release_1.4_signoff.txt``).
+grid. The figures below come from the grade's final layout, run rg05, made
+by the scripts of commit ed7e085, and from the full sign-off run on it,
+which gave SIGNOFF PASS with 31 checks (``runs/release_1.4_signoff.txt``).
 
 Views and constraints
 ~~~~~~~~~~~~~~~~~~~~~

@@ -980,8 +980,9 @@ risks are the window's join across all lanes, the fan-out of the status word,
 the half-cycle memory reads at 5 ns and the clock gate enables, which lose the
 tree's delay to the gate.
 
-On the grade's final layout (run rg05), whose placement is that of run rg04,
-the worst placed slack is +0.601 ns, again in a lane's interpolation multiply.
+On the grade's final layout (run rg05, made by the scripts of commit
+ed7e085), whose placement is that of run rg04, the worst placed slack is
++0.601 ns, again in a lane's interpolation multiply.
 The placement margin in force is 1.31 ns (section Stage margins), and 322 of
 12,068 endpoints are under it: 53 in the lanes, 197 in the window (the
 neighbour sums and the gain multiply), 58 from the window to the FIFO, 10

@@ -341,7 +341,8 @@ its own (``views/1.4``). The plan's section Release 1.4 derives the budgets
 at 10 ns, the FIFO's credit loop and the reset lengths.
 
 The figures come from the full sign-off run of run rg05 in the working
-folder (``runs/rg05_own_margins.rst``), which gave SIGNOFF PASS with 31
+folder, on the layout that the scripts of commit ed7e085 make
+(``runs/rg05_own_margins.rst``), which gave SIGNOFF PASS with 31
 checks, the goals of period, insertion, skew figure and outline included.
 Each stage of ``rel14`` repairs to the larger of release 1.2's and the
 grade's own margins (1.31, 0.97 and 0.41 ns), and an antenna ECO on the
