@@ -347,8 +347,13 @@ checks, the goals of period, insertion, skew figure and outline included.
 Each stage of ``rel14`` repairs to the larger of release 1.2's and the
 grade's own margins (1.31, 0.97 and 0.41 ns), and an antenna ECO on the
 routed database routes again the nets that sign-off's antenna check fails
-(one on run rg05). The clean-checkout ``make signoff`` that confirms the
-release is recorded in ``runs/release_1.4_signoff.txt``.
+(one on run rg05). The clean-checkout ``make signoff`` of commit 58a1de4
+(55 min, ``runs/release_1.4_signoff.txt``) rebuilt release 1.4 equal to run
+rg05's layout and releases 1.0 to 1.3.1 to the byte, and gave SIGNOFF PASS
+on all six configurations with the same figures, the goals, the lock and the
+record check included (release 1.1's run made again alone, after the machine
+ran out of memory). Every own check passed but the listed wire-delay
+check on each of the six layouts.
 
 .. image:: rel14_spares.png
    :width: 600

@@ -442,7 +442,9 @@ times it (placed WNS) before any sign-off run.
      - ed7e085
      - Release 1.4 repaired to its own stage margins after the tree and on
        the global routes, the antenna ECO on the routed database, full
-       sign-off in the working folder, SIGNOFF PASS
+       sign-off in the working folder, SIGNOFF PASS, and the clean-checkout
+       ``make signoff`` of 58a1de4 with SIGNOFF PASS on all six
+       configurations
      - 155.083
      - 2.885, 0.421
      - +0.902, +0.079

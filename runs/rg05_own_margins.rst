@@ -107,7 +107,9 @@ signoff/eolienne_ndc_rel14.toml --record``, 19 minutes) gave SIGNOFF PASS
 with 31 checks, the goals included. Its verdict lines are in
 ``runs/release_1.4_signoff.txt`` and its worst paths in ``runs/rg05_paths.txt``.
 The abstract equals release 1.1's to the byte, and ``views/1.4`` holds the
-layout's timing models.
+layout's timing models. The clean-checkout ``make signoff`` of commit
+58a1de4 rebuilt this layout to the byte (GDS apart from header dates) and
+gave SIGNOFF PASS with the same figures, the record check included.
 
 .. list-table::
    :header-rows: 1
