@@ -127,7 +127,7 @@ Ports
      - 1
      - ``clk``
      - Sticky: an ``hrst_n`` assertion began while the core was out of
-       reset
+       reset (see Resets)
    * - ``st_head_line``
      - out
      - 1
@@ -496,8 +496,8 @@ counter, never from ``px_last``.
        ``st_err_frame`` is set
    * - Memory write with ``px_last`` before its last data beat
      - The words received are written, ``st_err_frame`` is set
-   * - Memory write with beats after its last data beat
-     - They are dropped up to ``px_last``, ``st_err_frame`` is set
+   * - Memory write without ``px_last`` on its last data beat
+     - Later beats are dropped up to ``px_last``, ``st_err_frame`` is set
    * - Memory write past the end of the memory, or memory code 10 to 15
      - Words up to the last address are written, the rest are dropped,
        ``st_err_range`` is set; the address never wraps
@@ -566,14 +566,21 @@ own clock. Both clocks run while either reset is asserted.
        over, drops the rest of the current line from the stream. Where the
        beats taken before the clear ended exactly at a line end, nothing is
        dropped, and the first line sent is the first one whose first beat is
-       taken after the clear. ``st_err_head`` is set by every ``hrst_n``
+       taken after the clear. ``st_err_head`` is set by an ``hrst_n``
        assertion that begins while the core is out of reset, at the fourth
        ``clk`` edge after it, or the fifth where the assertion falls in the
-       synchronizer's aperture. A head reset already under way when ``rst_n``
-       is released leaves it clear. The
-       first word after the release is word 0 of a line, and no line begun
-       before the assertion is sent. If ``px_last`` comes inside the line that
-       is being dropped, the packet ends there and no blank beats are made.
+       synchronizer's aperture. An assertion that begins before the first
+       ``clk`` edge after the second ``hclk`` edge after a release of
+       ``hrst_n`` continues the head reset before it and sets nothing of its
+       own. Each synchronizer's aperture can add an edge to that limit: the
+       ``hclk`` edge is the third where the release falls in the ``hclk``
+       synchronizer's aperture, and the ``clk`` edge is the next one where the
+       head side's release reaches the ``clk`` synchronizer in its aperture. A
+       head reset already under way when ``rst_n`` is released leaves
+       ``st_err_head`` clear. The first word after the release is word 0 of a
+       line, and no line begun before the assertion is sent. If ``px_last``
+       comes inside the line that is being dropped, the packet ends there and
+       no blank beats are made.
    * - ``hrst_n`` released
      - ``hd_valid`` stays low at least until the second ``hclk`` edge after
        the release.
